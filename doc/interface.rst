@@ -1,0 +1,456 @@
+Interface
+=========
+
+Karlstad-PSCH paces the transmit traffic of 1,024 flows. Congestion notifications and RTT samples set each flow's
+rate, transmit requests add bytes to a flow, and the block releases grants so that no flow is granted before its
+paced time. This note gives everything that is visible at the ports and registers. The numbers here are the ones
+that the testbench and the reference model use.
+
+Ports
+-----
+
+Every port is registered inside the block. Inputs reach a register through at most a few gates, and outputs come
+straight from a register. All valid/ready interfaces are on ``clk`` and transfer in a cycle where both valid and
+ready are high. Valid must not depend on ready. The flow ID is always bits [9:0].
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 800 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``cn_valid``, ``cn_ready``, ``cn_data``
+     - in, out, in
+     - 1, 1, 32
+     - ``clk``
+     - congestion notifications
+   * - ``rtt_valid``, ``rtt_ready``, ``rtt_data``
+     - in, out, in
+     - 1, 1, 48
+     - ``clk``
+     - RTT samples
+   * - ``txr_valid``, ``txr_ready``, ``txr_data``
+     - in, out, in
+     - 1, 1, 32
+     - ``clk``
+     - transmit requests
+   * - ``grant_valid``, ``grant_ready``, ``grant_data``
+     - out, in, out
+     - 1, 1, 32
+     - ``clk``
+     - transmit grants
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - register port clock, 200 MHz, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - register port reset, active low
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - in
+     - 1, 1, 8, 32
+     - ``reg_clk``
+     - register request
+   * - ``reg_ack``, ``reg_rdata``
+     - out
+     - 1, 32
+     - ``reg_clk``
+     - register acknowledge and read data
+   * - ``tx_payload_in``
+     - in
+     - 544
+     - ``clk``
+     - crossing bus from the west neighbour
+   * - ``tx_payload_out``
+     - out
+     - 544
+     - ``clk``
+     - crossing bus to the east neighbour, two cycles later
+   * - ``test_clk``
+     - in
+     - 1
+     -
+     - test clock, 400 MHz, used only in scan shift
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1, 1
+     - static
+     - test controls (see the integration notes)
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - ``shift_clkg``
+     - scan chains, bit 4g+c is chain c of group g
+   * - ``mbist_mode``
+     - in
+     - 1
+     - async
+     - memory BIST request, synchronized inside
+   * - ``mbist_done``, ``mbist_fail``
+     - out
+     - 1, 1
+     - ``clk``
+     - memory BIST result
+
+Data formats
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - field
+   * - ``cn_data``
+     - [9:0], [11:10], [31:12]
+     - flow, type, ignored
+   * - ``rtt_data``
+     - [9:0], [33:10], [47:34]
+     - flow, RTT in ns, ignored
+   * - ``txr_data``
+     - [9:0], [31:10]
+     - flow, bytes
+   * - ``grant_data``
+     - [9:0], [31:10]
+     - flow, bytes granted
+
+The congestion notification types are 0 (congested), 1 (rate increase), 2 (alpha decay) and 3 (reserved). A
+request of zero bytes is accepted and has no effect.
+
+Rates are 14-bit in steps of 25 Mb/s, so 16,000 is 400 Gb/s. A flow sends R/256 bytes per cycle of 1.25 ns at rate R.
+The wheel's slot is 2^k cycles, so a flow at rate R sends R x 2^k / 256 bytes a slot.
+
+Rate update
+-----------
+
+Each flow has a current rate ``rc``, a target rate ``rt``, a congestion estimate ``alpha`` (12 bits, a fraction of
+4,096) and the last RTT sample ``last``. An event is applied as follows, with all arithmetic on unsigned integers and
+shifts that drop the low bits. ``g``, ``md`` and ``grad`` are the ``ALPHA_SHIFT``, ``MD_SHIFT`` and ``GRAD_SHIFT``
+registers and ``ai`` is ``AI_STEP``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - update
+   * - congested (type 0)
+     - ``rt = rc``, ``rc = rc - ((rc * alpha) >> 13)``, ``alpha = alpha + ((4096 - alpha) >> g)``
+   * - rate increase (type 1)
+     - ``alpha = alpha - (alpha >> g)``, ``rt = min(rt + ai, max_rate)``, ``rc = (rc + rt) >> 1`` with the new ``rt``
+   * - alpha decay (type 2)
+     - ``alpha = alpha - (alpha >> g)``
+   * - reserved (type 3)
+     - no field changes
+   * - RTT sample ``r`` above ``RTT_HIGH``
+     - ``rc = rc - (rc >> md)``, ``last = r``
+   * - RTT sample ``r`` above ``last``, not above ``RTT_HIGH``
+     - ``rc = rc - (rc >> grad)``, ``last = r``
+   * - any other RTT sample
+     - ``rc = rc + ai``, ``last = r``
+
+The congested update uses ``alpha`` from before the event, and the result fits in 12 bits because ``g`` is at least 1.
+After every event, ``rc`` and ``rt`` are clamped: a value below ``MIN_RATE`` becomes ``MIN_RATE``, and then a value
+above ``MAX_RATE`` becomes ``MAX_RATE``. The clamp uses the registers' values when the event is computed.
+
+Grant size and gap
+------------------
+
+The wheel pops one flow at a time from its current slot and grants it
+
+``bytes = min(pending, QUANTUM, cap)`` with ``cap = (511 * rc * 2^k) >> 8``,
+
+which is what the flow's rate covers in 511 slots. The gap to the flow's next grant, in slots, is computed from a
+256-entry reciprocal table rounded up:
+
+1. ``p`` is the position of the leading one of ``rc`` (``rc`` is at least 1).
+2. ``n = rc << (13 - p)`` and ``i = n[12:5]``.
+3. ``recip[i] = ceil(2^23 / (256 + i))``, a 16-bit value from 16,384 to 32,768.
+4. ``gap = ceil(bytes * recip[i] / 2^(7 + k + p))``, then clamped to at most 511.
+
+The exact gap is ``bytes * 2^(8-k) / rc`` slots. Both roundings are upward, so the computed gap before the clamp is
+never shorter than the exact gap, and the byte cap keeps the exact gap at or below 511, so the clamp never makes the
+gap shorter than the exact one. The gap is at least 1 because ``bytes`` is at least 1.
+
+Grant size and gap use one rate, read once when the flow is popped. From that read until the flow's reinsertion is
+written, rate updates of that flow wait in its lane. The reinsertion therefore uses the newest rate, and a rate cut
+that arrives meanwhile takes effect at the flow's next grant.
+
+Timer wheel
+-----------
+
+The wheel has 512 slots. A 22-bit slot counter ``now`` names the current slot by its low 9 bits, and wraps. The slot
+width is W = 2^k cycles, with k from ``SLOT_SHIFT``.
+
+- The wheel pops at most one flow every two cycles from the current slot, in the order that the flows entered it.
+- ``now`` advances by one when the current slot is empty, every popped grant has transferred on the grant port, and W
+  cycles have passed since both the previous advance and the last grant transfer. ``now`` never catches up after a
+  busy slot.
+- A granted flow with bytes left is reinserted at slot ``now + gap``. A flow with none left becomes idle and records
+  its paced slot ``now + gap`` (modulo 2^22).
+- A request for an idle flow inserts it at its paced slot if that slot is ahead of ``now``, and otherwise at
+  ``now + 1``. A paced slot S is ahead when ``(S - now) mod 2^22`` is from 1 to 511. A request never inserts a flow in
+  the current slot, so the current slot only drains.
+- A request for a queued flow adds its bytes to the flow's pending bytes. Pending bytes are at most 2^22 - 1. A
+  request whose bytes do not fit waits at the head of the request queue until grants make room, and ``txr_ready``
+  falls once the queue is full. Every accepted byte is granted eventually.
+
+Pacing rule. A flow granted at cycle t with a computed gap g is next granted no earlier than cycle t + g x W, where
+t is the cycle of the grant transfer. Because g is at least the exact gap, the flow never exceeds its rate. The rate
+is the one that the wheel read for that grant, which lies between the flow's rate at the pop and its rate at the
+reinsertion write, because updates of the flow wait between them.
+
+Latency. Without bank contention, a popped flow is reinserted at most 12 cycles after its pop. A grant appears on
+the port at most 8 cycles after its pop while ``grant_ready`` is high. ``now`` is held while a grant waits, so a grant
+that waits on ``grant_ready`` delays every later grant and does not shorten any gap.
+
+Slot width change. A write to ``SLOT_SHIFT`` that changes k does not take effect at once. ``txr_ready`` falls, the
+wheel drains, and the new value is applied when no flow is queued, no request is held, and ``now`` has advanced 511
+times since the last grant transfer. ``STATUS`` bit 1 is high meanwhile. Every paced slot is then in the past, so no
+flow is released early by the shorter slot. After a reset the count starts at 511, so the first write takes effect
+at once. A write to ``NOW`` is deferred in the same way and then loads the slot counter, which lets a test start near
+the counter's wrap. When both are pending they are applied together.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - congestion notification and RTT sample of one flow in one cycle
+     - the notification is applied first, then the sample
+   * - events of one flow in different cycles
+     - applied in arrival order, each on the result of the one before
+   * - rate event for a flow between its pop and its reinsertion
+     - the event waits in its lane until the reinsertion is written, and applies to the next grant
+   * - transmit request for a flow between its pop and its reinsertion
+     - the request waits at the head of the request queue until the reinsertion is written; its bytes are added to
+       what the grant left, or, if the flow went idle, the flow is inserted as an idle flow
+   * - two requests for one flow
+     - applied in arrival order
+   * - two reinsertions into one slot
+     - both are queued, in the order of their pops
+   * - a reinsertion and a request inserting into one slot
+     - both are queued; the order between them is free
+   * - register write of a flow's rate word against a rate event of the same flow
+     - applied atomically in the lane's order; which goes first is free, and the result is that of one order
+   * - register read of a flow's rate word against a rate event
+     - returns the word before or after the event, never a mix
+   * - register write of ``MIN_RATE``, ``MAX_RATE``, ``AI_STEP`` or a shift against events
+     - events computed after the write uses the new value; stored rates are not clamped again until their next event
+   * - register write of ``QUANTUM``
+     - applies from the next pop
+
+Registers
+---------
+
+The register port is a four-phase handshake on ``reg_clk``. The host holds ``reg_addr``, ``reg_wdata`` and
+``reg_write`` while ``reg_req`` is high. The block raises ``reg_ack``, with ``reg_rdata`` valid for a read, the host
+drops ``reg_req``, and the block drops ``reg_ack``. The host must not raise ``reg_req`` again before ``reg_ack`` is
+low. Addresses are word addresses. Unlisted addresses read 0 and ignore writes, and are acknowledged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - bits
+     - reset
+     - function
+   * - 0x00
+     - ``ID``
+     - RO
+     - [31:0]
+     - 0x50534348
+     - block identifier
+   * - 0x01
+     - ``STATUS``
+     - RO
+     - [0], [1], [2], [3]
+     - 
+     - initialisation running, slot width change pending, ``mbist_done``, ``mbist_fail``
+   * - 0x02
+     - ``SLOT_SHIFT``
+     - RW
+     - [3:0]
+     - 4
+     - slot width exponent k, 1 to 8; reads the last value written
+   * - 0x03
+     - ``QUANTUM``
+     - RW
+     - [21:0]
+     - 16384
+     - largest grant in bytes
+   * - 0x04
+     - ``MIN_RATE``
+     - RW
+     - [13:0]
+     - 40
+     - lowest rate
+   * - 0x05
+     - ``MAX_RATE``
+     - RW
+     - [13:0]
+     - 16000
+     - highest rate, and the rate that initialisation writes
+   * - 0x06
+     - ``AI_STEP``
+     - RW
+     - [13:0]
+     - 40
+     - additive increase step
+   * - 0x07
+     - ``ALPHA_SHIFT``
+     - RW
+     - [3:0]
+     - 4
+     - EWMA gain g, 1 to 8
+   * - 0x08
+     - ``RTT_HIGH``
+     - RW
+     - [23:0]
+     - 20000
+     - RTT threshold in ns
+   * - 0x09
+     - ``MD_SHIFT``
+     - RW
+     - [3:0]
+     - 2
+     - decrease above the RTT threshold, 1 to 8
+   * - 0x0A
+     - ``GRAD_SHIFT``
+     - RW
+     - [3:0]
+     - 4
+     - decrease on a rising RTT, 1 to 8
+   * - 0x10
+     - ``EVENT_COUNT``
+     - RO
+     - [31:0]
+     - 0
+     - rate events applied, wrapping
+   * - 0x11
+     - ``GRANT_COUNT``
+     - RO
+     - [31:0]
+     - 0
+     - grants transferred, wrapping
+   * - 0x12
+     - ``WAIT_COUNT``
+     - RO
+     - [31:0]
+     - 0
+     - requests that waited for room in a flow's pending bytes, wrapping
+   * - 0x13
+     - ``NOW``
+     - RW
+     - [21:0]
+     - 0
+     - slot counter; a write is applied like a slot width change
+   * - 0x14
+     - ``MBIST_RESULT``
+     - RO
+     - [9:0], [16]
+     - 0
+     - failing macros (see below), BIST done
+   * - 0x18
+     - ``WINDOW_FLOW``
+     - RW
+     - [9:0]
+     - 0
+     - flow of the indirect window
+   * - 0x19
+     - ``WINDOW_RATE_LOW``
+     - RW
+     - [31:0]
+     - 
+     - read: reads the window flow's rate word, returns bits [31:0] and keeps bits [63:32] for
+       ``WINDOW_RATE_HIGH``; write: writes the rate word with the staged high half and this low half
+   * - 0x1A
+     - ``WINDOW_RATE_HIGH``
+     - RW
+     - [31:0]
+     - 0
+     - read: the high half kept by the last ``WINDOW_RATE_LOW`` read; write: stages the high half
+   * - 0x1B
+     - ``WINDOW_FLOW_WORD``
+     - RO
+     - [31:0]
+     - 
+     - reads the window flow's flow word
+
+A write of a value outside 1 to 8 to a shift register stores the nearest limit. A write of 0 to ``QUANTUM`` or
+``MIN_RATE`` stores 1. ``MBIST_RESULT`` bits [3:0] are the rate banks 0 to 3, [5:4] the bucket banks 0 and 1, and
+[9:6] the flow banks 0 to 3.
+
+Rate word: ``rc`` [13:0], ``rt`` [27:14], ``alpha`` [39:28], ``last`` [63:40]. Flow word: link or own flow ID
+[9:0], pending bytes or paced slot [31:10]. A flow word whose [9:0] equals the flow's own ID is idle, and then
+[31:10] is its paced slot.
+
+Register latency. A register access takes two synchronizer delays each way plus the core access. A window access
+waits for a slot of the bank. A rate bank gives the access a slot after at most 8 cycles of waiting, at the cost of
+one lane event, and the flow banks do the same. The worst case from ``reg_req`` rising to ``reg_ack`` rising is
+6 ``reg_clk`` cycles plus 24 ``clk`` cycles (60 ns) outside reset and initialisation, at any traffic load.
+
+Resets
+------
+
+Each reset is active low, asynchronous at the pin, and passes a two-flop synchronizer of its domain, which
+``test_mode`` bypasses. Registers are reset synchronously.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - effect
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - Clears every ``clk`` register: queues, lanes, the wheel, ``now``, counters, ``MBIST_RESULT`` and the
+       parameter registers. In-flight events, requests and grants are lost. After release the initialisation sweep
+       writes every word of the ten macros (rates ``rc = rt = MAX_RATE``, ``alpha`` 4095, ``last`` 0; flows idle
+       with paced slot 0; slots empty), which takes 256 cycles. ``cn_ready``, ``rtt_ready`` and ``txr_ready`` are
+       low from at most 3 cycles after ``rst_n`` falls until the sweep ends. A transfer accepted in those 3 cycles
+       is lost. ``grant_valid`` is low. A register access in progress is abandoned: ``reg_ack`` falls or does not
+       rise, and a request that is still high when the reset ends is ignored until ``reg_req`` has been low.
+   * - ``reg_rst_n``
+     - 4 ``reg_clk`` cycles
+     - Clears the register port front end: ``reg_ack`` low. An access that the core had already started completes
+       in the core. After release the front end accepts a new request only once the core has dropped its
+       acknowledge. Nothing on ``clk`` is reset.
+
+A register access waits while the core is in reset or initialising. When ``mbist_mode`` falls, the sweep runs again
+with the same port behaviour, and ``MBIST_RESULT`` keeps the BIST's result.
+
+Memory BIST
+-----------
+
+While ``mbist_mode`` is high (after its synchronizer), the event and request ports are not ready, and a March C-
+test runs on all ten macros in parallel at core speed: write 0 up; read 0 and write 1 up; read 1 and write 0 up;
+read 0 and write 1 down; read 1 and write 0 down; read 0. ``mbist_done`` rises when it ends, about 2,600 cycles
+after ``mbist_mode`` rises, and ``mbist_fail`` is then high if any macro failed. Both stay until ``mbist_mode``
+falls, after which ``mbist_done`` and ``mbist_fail`` are low and ``MBIST_RESULT`` keeps the result until the next
+BIST or ``rst_n``. Traffic before the BIST is lost, so the host should drain the block first.
+
+Crossing bus
+------------
+
+``tx_payload_out`` is ``tx_payload_in`` delayed by exactly two ``clk`` cycles, bit for bit, in every functional mode.
+It is not reset.

@@ -1,0 +1,235 @@
+Specification
+=============
+
+Karlstad-PSCH is the transmit pacing scheduler of a 400 Gb/s RDMA NIC. It keeps congestion-control state for 1,024
+flows, turns congestion notifications and RTT samples into a per-flow rate, and releases transmit grants from a
+512-slot timer wheel so that no flow is granted before its paced time. It is one flat ASAP7 block at 800 MHz with
+ten SRAM macros. What is visible at the ports and registers is in the interface note. This note describes how the
+block is built: its units and pipelines, the clocking and test structure, and the floorplan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - clock
+     - function
+   * - ``u_intake``
+     - ``psch_intake``
+     - ``clk``
+     - port skid registers, per-lane event queues, request queue
+   * - ``gen_lane[l].u_lane``
+     - ``psch_lane``
+     - ``clk``
+     - rate update of the flows of its banks, arbitration of its rate bank ports
+   * - ``u_wheel``
+     - ``psch_wheel``
+     - ``clk``
+     - timer wheel, flow lists, grant port
+   * - ``u_wheel.u_gap``
+     - ``psch_gap``
+     - ``clk``
+     - grant size and rate-to-gap conversion
+   * - ``u_regs``
+     - ``psch_regs``
+     - ``clk``
+     - register file, counters, indirect window, core side of the register handshake
+   * - ``u_reg_front``
+     - ``psch_reg_front``
+     - front clock
+     - register port front end on ``reg_clk``
+   * - ``u_init``
+     - ``psch_init``
+     - ``clk``
+     - initialisation sweep and the bank slot phase
+   * - ``u_mbist``
+     - ``psch_mbist``
+     - ``clk``
+     - March C- controller
+   * - ``u_crossing``
+     - ``psch_crossing``
+     - ``clk``
+     - two flop stages of the 544-bit crossing bus
+   * - ``gen_rate_bank[b].u_rate_bank``
+     - ``psch_sram_256x64``
+     - ``clk``
+     - rate bank b with its BIST collar
+   * - ``gen_bucket_bank[b].u_bucket_bank``, ``gen_flow_bank[b].u_flow_bank``
+     - ``psch_sram_256x32``
+     - ``clk``
+     - bucket and flow banks with their BIST collars
+   * - ``u_shift_clocks``
+     - ``psch_shift_clocks``
+     - ``test_clk``
+     - four staggered shift clocks
+   * - ``gen_group_mux[g].u_group_mux``, ``u_front_mux``
+     - ``psch_clock_mux``
+     -
+     - group clock and front-end clock selection
+   * - ``u_core_reset``, ``u_reg_reset``
+     - ``psch_reset_sync``
+     -
+     - reset synchronizers with test bypass
+
+SRAMs, clock gates, clock muxes and synchronizers are instantiated only inside their wrappers
+(``psch_sram_256x64``, ``psch_sram_256x32``, ``psch_clock_gate``, ``psch_clock_mux``, ``psch_sync``,
+``psch_reset_sync``). Registers use synchronous resets. Data registers that are qualified by a valid bit have no
+reset.
+
+Bank slots and the lane pipeline
+--------------------------------
+
+A lane updates a flow with a read-modify-write on its single-port rate bank. The bank's cycles alternate between
+read slots, when ``slot_phase`` is high, and write slots. Every access that changes a word is a read in a read slot
+followed by a write three cycles later, in a write slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - work
+   * - t
+     - read
+     - the bank samples address and chip enable
+   * - t + 1
+     - forward
+     - the bank's data, or the word being computed two slots earlier if its flow matches, is registered
+   * - t + 2
+     - compute
+     - the rate update is computed and registered
+   * - t + 3
+     - write
+     - the result is written
+   
+Only the access that read at t - 2 can still be in flight when the access at t reads, so one compare and select in
+the forward stage gives every access the newest word. The flow compare is registered one cycle ahead, so the select
+is a single mux level behind the SRAM's output.
+
+A read slot goes to the wheel first, then to a register access that has waited 8 cycles, then to the lane's next
+event, then to any register access. The wheel's rate read returns the forwarded current rate in cycle t + 2. A
+register read returns the forwarded word, and a register write is an access whose compute stage replaces the word.
+During initialisation every cycle writes the next row.
+
+An event whose flow is in the wheel's hold list waits at the head of its queue. The wheel enters a flow in the list
+in the cycle after its rate read and removes it once the flow's reinsertion or idle word has been written to the
+flow bank's write buffer.
+
+Timer wheel
+-----------
+
+The wheel is built from four parts that run side by side.
+
+- **Pop.** The current slot's head, tail and count are held in registers. In a read slot, if the slot is not empty
+  and the pipeline has room, the wheel reads the head's flow word and its rate, enters the flow in the hold list and
+  decrements the count. The flow word gives the next head one cycle later, so pops run every two cycles.
+- **Size and gap** (``psch_gap``). A pipeline of four stages, one operation a cycle: cap and minimum, leading-one
+  detection and table lookup, a 22 x 16 multiply over two stages, then shift, round up and clamp. The grant goes to
+  the grant queue as soon as its size is known.
+- **List engine.** One list operation every two cycles: a reinsertion, an idle write, or a request. A request first
+  reads the flow word. An insertion reads the target slot's word, then the old tail's flow word, then writes the
+  old tail's word with the new link, the inserted flow's word and the slot's new word. Reinsertions go before
+  requests, but a request that has waited for two reinsertions goes next.
+- **Advance.** When the advance rule holds, the list engine stops taking new operations, the operations in flight
+  finish, the new current slot's word is read into the registers, and the bank word of that slot is cleared.
+
+Each bucket bank reads in even cycles and writes in odd cycles, so an insertion every two cycles never waits on a
+bucket bank. When an insertion targets the slot of the operation just before it, it takes that operation's new word
+from a register instead of the bank. Flow banks serve the pop first, then list engine reads, then register reads,
+except that a register read that has waited 8 cycles goes ahead of the list engine. Writes wait in a four-entry
+buffer per flow bank and drain into idle cycles. Every flow-word read compares its address with the buffer and the
+list engine's words in flight and takes the newest.
+
+A request for a flow that is in the hold list, or that is the current head, waits. The list engine checks this again
+when it writes the request's result, and if the flow was popped meanwhile, it drops that result and retries the
+request.
+
+The wheel counts queued flows. A slot width change is applied when that count is zero, the request queue and list
+engine are idle, and a 9-bit counter of advances since the last grant transfer has reached 511.
+
+Invariants, checked by assertions in the RTL:
+
+- a computed gap is from 1 to 511;
+- ``now`` advances only under the advance rule;
+- a flow's reinsertion or idle write follows its pop by at most 12 cycles when no flow bank write buffer is full;
+- the current slot never receives an insertion.
+
+Internal interfaces
+-------------------
+
+All signals are on ``clk`` unless noted. A pulse is high for one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from, to
+     - signals
+     - protocol
+   * - ``u_init`` to all
+     - ``init_active``, ``init_row[7:0]``, ``slot_phase``
+     - ``init_active`` high for 256 cycles after ``rst_n`` and after BIST, with ``init_row`` counting 0 to 255;
+       ``slot_phase`` is 1 in the first cycle after reset and toggles every cycle
+   * - ``u_intake`` to lane l
+     - ``event_valid``, ``event_ready``, ``event_is_rtt``, ``event_flow[9:0]``, ``event_type[1:0]``,
+       ``event_rtt[23:0]``
+     - valid/ready; in arrival order; bank ``event_flow[1:0]`` belongs to lane ``event_flow[1:0] mod LANES``
+   * - ``u_intake`` to ``u_wheel``
+     - ``request_valid``, ``request_ready``, ``request_flow[9:0]``, ``request_bytes[21:0]``
+     - valid/ready; zero-byte requests are dropped in the intake
+   * - ``u_wheel`` to lanes, per bank b
+     - ``rate_read[b]``, ``rate_row[b][7:0]``; back: ``rate_valid[b]``, ``rate_current[b][13:0]``
+     - ``rate_read`` only when ``slot_phase`` is 1, served at once; ``rate_valid`` two cycles later
+   * - ``u_wheel`` to lanes
+     - ``hold_valid[7:0]``, ``hold_flow[7:0][9:0]``
+     - the hold list
+   * - ``u_regs`` to lanes, per bank b
+     - ``window_rate_request[b]``, ``window_rate_write``, ``window_rate_row[7:0]``, ``window_rate_wdata[63:0]``;
+       back: ``window_rate_done[b]``, ``window_rate_rdata[b][63:0]``
+     - request held until the done pulse, with read data valid in that cycle
+   * - ``u_regs`` to ``u_wheel``
+     - ``window_flow_request``, ``window_flow[9:0]``; back: ``window_flow_done``, ``window_flow_rdata[31:0]``
+     - request held until the done pulse
+   * - ``u_regs`` to units
+     - ``slot_shift``, ``slot_shift_written``, ``now_value[21:0]``, ``now_written``, ``quantum``, ``min_rate``,
+       ``max_rate``, ``ai_step``, ``alpha_shift``, ``rtt_high``, ``md_shift``, ``grad_shift``
+     - register values; ``slot_shift_written`` and ``now_written`` are pulses on each write of ``SLOT_SHIFT`` and
+       ``NOW``, which the wheel applies when its deferral ends
+   * - units to ``u_regs``
+     - ``event_applied[l]``, ``grant_sent``, ``request_waited``, ``now[21:0]``, ``slot_change_pending``
+     - pulses and status
+   * - ``u_mbist`` to wrappers
+     - ``bist_active``, ``bist_enable``, ``bist_write``, ``bist_address[7:0]``, ``bist_data``,
+       ``bist_compare``, ``bist_expect``, ``bist_clear``; back: ``bist_fail`` per wrapper
+     - the collar drives the macro with the word of all ``bist_data`` bits; a compare checks the read data of the
+       access one cycle earlier against all ``bist_expect`` bits and sets the sticky fail bit
+   * - ``u_reg_front`` to ``u_regs``
+     - ``front_request``, ``front_write``, ``front_address[7:0]``, ``front_wdata[31:0]`` (front clock);
+       back: ``core_ack``, ``core_rdata[31:0]`` (``clk``)
+     - four-phase levels; data held stable while its level is high; each level passes a ``psch_sync``
+
+Clocks and test
+---------------
+
+``clk`` reaches every core register and every SRAM through four group clock muxes, each selecting
+``shift_clk<g>`` when ``test_mode`` and ``scan_en`` are both high and ``clk`` otherwise. ``reg_clk`` reaches the
+register-port front end through its own mux, which selects ``shift_clk0`` in shift. The shift clock generator is a
+four-flop ring on ``test_clk`` with one clock gate per group: ``shift_clk<g>`` passes the high phase of
+``test_clk`` every fourth cycle, a quarter period after ``shift_clk<g-1>``. Its gates are enabled only while
+``test_mode`` and ``scan_en`` are high, and ``test_clk`` stops low, so every shift clock is low whenever ``scan_en``
+is low and a group mux only switches between two low inputs. The SRAM wrappers gate their macro's clock off in
+shift.
+
+The groups are compact regions of the placement with equal register counts. The flow assigns each register to the
+group of its region and connects its clock pin to that group's clock before the clock tree is built, then stitches
+four chains per group by location.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle sized for 50% utilization. Rate banks stand along the north edge, next to their lanes,
+and flow and bucket banks along the south edge, next to the wheel and the grant pins. The crossing stages are fenced
+strips along the west and east edges. The flow scripts derive the sizes from the first synthesis and record them
+in the run records.
