@@ -15,6 +15,7 @@ package psch_pkg;
   localparam int COUNT_BITS = 11;
   localparam int GAP_BITS = 9;
   localparam int PAYLOAD_BITS = 544;
+  localparam int HOLD_ENTRIES = 8;
 
   // RATE WORD
   localparam int RATE_WORD_BITS = 64;
