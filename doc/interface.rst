@@ -155,7 +155,7 @@ registers and ``ai`` is ``AI_STEP``.
    * - alpha decay (type 2)
      - ``alpha = alpha - (alpha >> g)``
    * - reserved (type 3)
-     - no field changes
+     - no field changes, and no clamp
    * - RTT sample ``r`` above ``RTT_HIGH``
      - ``rc = rc - (rc >> md)``, ``last = r``
    * - RTT sample ``r`` above ``last``, not above ``RTT_HIGH``
@@ -164,7 +164,7 @@ registers and ``ai`` is ``AI_STEP``.
      - ``rc = rc + ai``, ``last = r``
 
 The congested update uses ``alpha`` from before the event, and the result fits in 12 bits because ``g`` is at least 1.
-After every event, ``rc`` and ``rt`` are clamped: a value below ``MIN_RATE`` becomes ``MIN_RATE``, and then a value
+After every other event, ``rc`` and ``rt`` are clamped: a value below ``MIN_RATE`` becomes ``MIN_RATE``, and then a value
 above ``MAX_RATE`` becomes ``MAX_RATE``. The clamp uses the registers' values when the event is computed.
 
 Grant size and gap
@@ -200,7 +200,8 @@ width is W = 2^k cycles, with k from ``SLOT_SHIFT``.
 - ``now`` advances by one when the current slot is empty, every popped grant has transferred on the grant port, and W
   cycles have passed since both the previous advance and the last grant transfer. ``now`` never catches up after a
   busy slot.
-- A granted flow with bytes left is reinserted at slot ``now + gap``. A flow with none left becomes idle and records
+- A granted flow with bytes left is reinserted at slot ``now + gap``, with ``now`` read when the wheel's list
+  engine takes the reinsertion, which is never before the pop. A flow with none left becomes idle and records
   its paced slot ``now + gap`` (modulo 2^22).
 - A request for an idle flow inserts it at its paced slot if that slot is ahead of ``now``, and otherwise at
   ``now + 1``. A paced slot S is ahead when ``(S - now) mod 2^22`` is from 1 to 511. A request never inserts a flow in
@@ -214,13 +215,16 @@ t is the cycle of the grant transfer. Because g is at least the exact gap, the f
 is the one that the wheel read for that grant, which lies between the flow's rate at the pop and its rate at the
 reinsertion write, because updates of the flow wait between them.
 
+Request rate. The wheel takes one request at a time, 10 to 18 cycles each. While the wheel is backlogged, each
+request costs one pop. Requests are not a throughput path of the block.
+
 Latency. Without bank contention, a popped flow is reinserted at most 12 cycles after its pop. A grant appears on
 the port at most 8 cycles after its pop while ``grant_ready`` is high. ``now`` is held while a grant waits, so a grant
 that waits on ``grant_ready`` delays every later grant and does not shorten any gap.
 
-Slot width change. A write to ``SLOT_SHIFT`` that changes k does not take effect at once. ``txr_ready`` falls, the
-wheel drains, and the new value is applied when no flow is queued, no request is held, and ``now`` has advanced 511
-times since the last grant transfer. ``STATUS`` bit 1 is high meanwhile. Every paced slot is then in the past, so no
+Slot width change. A write to ``SLOT_SHIFT`` that changes k does not take effect at once, and one that leaves k
+unchanged has no effect. ``txr_ready`` falls, the wheel drains, and the new value is applied when no flow is queued,
+no request is held, no popped grant waits, and ``now`` has advanced 511 times since the last grant transfer. ``STATUS`` bit 1 is high meanwhile. Every paced slot is then in the past, so no
 flow is released early by the shorter slot. After a reset the count starts at 511, so the first write takes effect
 at once. A write to ``NOW`` is deferred in the same way and then loads the slot counter, which lets a test start near
 the counter's wrap. When both are pending they are applied together.
@@ -283,9 +287,9 @@ low. Addresses are word addresses. Unlisted addresses read 0 and ignore writes, 
    * - 0x01
      - ``STATUS``
      - RO
-     - [0], [1], [2], [3]
+     - [1], [2], [3]
      - 
-     - initialisation running, slot width change pending, ``mbist_done``, ``mbist_fail``
+     - slot width or ``NOW`` change pending, ``mbist_done``, ``mbist_fail``
    * - 0x02
      - ``SLOT_SHIFT``
      - RW
@@ -396,8 +400,9 @@ low. Addresses are word addresses. Unlisted addresses read 0 and ignore writes, 
      - 
      - reads the window flow's flow word
 
-A write of a value outside 1 to 8 to a shift register stores the nearest limit. A write of 0 to ``QUANTUM`` or
-``MIN_RATE`` stores 1. ``MBIST_RESULT`` bits [3:0] are the rate banks 0 to 3, [5:4] the bucket banks 0 and 1, and
+Writes keep only the listed bits. A shift register whose written bits [3:0] are 0 stores 1, and one whose bits
+are 9 to 15 stores 8. A write to ``QUANTUM`` or ``MIN_RATE`` whose listed bits are 0 stores 1. Unlisted bits read 0.
+A register access waits while the block initialises, so ``STATUS`` bit 0 is not used. ``MBIST_RESULT`` bits [3:0] are the rate banks 0 to 3, [5:4] the bucket banks 0 and 1, and
 [9:6] the flow banks 0 to 3.
 
 Rate word: ``rc`` [13:0], ``rt`` [27:14], ``alpha`` [39:28], ``last`` [63:40]. Flow word: link or own flow ID
@@ -406,7 +411,7 @@ Rate word: ``rc`` [13:0], ``rt`` [27:14], ``alpha`` [39:28], ``last`` [63:40]. F
 
 Register latency. A register access takes two synchronizer delays each way plus the core access. A window access
 waits for a slot of the bank. A rate bank gives the access a slot after at most 8 cycles of waiting, at the cost of
-one lane event, and the flow banks do the same. The worst case from ``reg_req`` rising to ``reg_ack`` rising is
+one lane event or of one wheel pop when the wheel is reading that bank, and the flow banks do the same. The worst case from ``reg_req`` rising to ``reg_ack`` rising is
 6 ``reg_clk`` cycles plus 24 ``clk`` cycles (60 ns) outside reset and initialisation, at any traffic load.
 
 Resets
@@ -436,15 +441,17 @@ Each reset is active low, asynchronous at the pin, and passes a two-flop synchro
        in the core. After release the front end accepts a new request only once the core has dropped its
        acknowledge. Nothing on ``clk`` is reset.
 
-A register access waits while the core is in reset or initialising. When ``mbist_mode`` falls, the sweep runs again
+A register access waits while the core is in reset or initialising. A request that rises within about two
+``reg_clk`` cycles of ``rst_n`` falling may be taken before the reset or ignored by it. When ``mbist_mode`` falls, the sweep runs again
 with the same port behaviour, and ``MBIST_RESULT`` keeps the BIST's result.
 
 Memory BIST
 -----------
 
-While ``mbist_mode`` is high (after its synchronizer), the event and request ports are not ready, and a March C-
+While ``mbist_mode`` is high, the event and request ports are not ready from at most 6 cycles after it rises,
+and a transfer taken in those cycles is lost. Meanwhile a March C-
 test runs on all ten macros in parallel at core speed: write 0 up; read 0 and write 1 up; read 1 and write 0 up;
-read 0 and write 1 down; read 1 and write 0 down; read 0. ``mbist_done`` rises when it ends, about 2,600 cycles
+read 0 and write 1 down; read 1 and write 0 down; read 0. ``mbist_done`` rises when it ends, about 2,530 cycles
 after ``mbist_mode`` rises, and ``mbist_fail`` is then high if any macro failed. Both stay until ``mbist_mode``
 falls, after which ``mbist_done`` and ``mbist_fail`` are low and ``MBIST_RESULT`` keeps the result until the next
 BIST or ``rst_n``. Traffic before the BIST is lost, so the host should drain the block first.

@@ -109,10 +109,13 @@ Only the access that read at t - 2 can still be in flight when the access at t r
 the forward stage gives every access the newest word. The flow compare is registered one cycle ahead, so the select
 is a single mux level behind the SRAM's output.
 
-A read slot goes to the wheel first, then to a register access that has waited 8 cycles, then to the lane's next
-event, then to any register access. The wheel's rate read returns the forwarded current rate in cycle t + 2. A
-register read returns the forwarded word, and a register write is an access whose compute stage replaces the word.
-During initialisation every cycle writes the next row.
+A read slot goes to a register access that has waited 8 cycles first, then to the wheel, then to the lane's next
+event, then to any register access. The lane raises ``window_rate_urgent`` for its banks one cycle before such an
+access is due, and the wheel registers it and does not start a pop in that read slot if the head flow lies in a
+flagged bank. The pop then waits for the next read slot. A lane reads one of its banks per slot, so a lane that owns
+two banks flags both. The wheel's rate read returns the forwarded current rate in cycle t + 2. A register read returns
+the forwarded word, and a register write is an access whose compute stage replaces the word. During initialisation
+every cycle writes the next row.
 
 An event whose flow is in the wheel's hold list waits at the head of its queue. The wheel enters a flow in the list
 in the cycle after its rate read and removes it once the flow's reinsertion or idle word has been written to the
@@ -147,6 +150,9 @@ A request for a flow that is in the hold list, or that is the current head, wait
 when it writes the request's result, and if the flow was popped meanwhile, it drops that result and retries the
 request.
 
+The wheel uses the spare bit 31 of a slot word as an occupied flag. A rate of 0, which only a register write of a
+rate word can store, is taken as 1 by the wheel.
+
 The wheel counts queued flows. A slot width change is applied when that count is zero, the request queue and list
 engine are idle, and a 9-bit counter of advances since the last grant transfer has reached 511.
 
@@ -156,6 +162,26 @@ Invariants, checked by assertions in the RTL:
 - ``now`` advances only under the advance rule;
 - a flow's reinsertion or idle write follows its pop by at most 12 cycles when no flow bank write buffer is full;
 - the current slot never receives an insertion.
+
+Throughput
+----------
+
+Each lane absorbs one event every two cycles when the events are spread evenly over the banks, so four lanes take
+two events a cycle. With uniformly random flows the four lane queues see the offered load equal to the lanes'
+capacity and absorb about 0.39 events per lane and cycle. The wheel pops one flow every two cycles while its current
+slot holds flows. After the slot empties, ``now`` waits a full slot width after the last transfer, so a slot of n
+flows costs 2n + W cycles. The bench measures the wheel's rate with every flow queued in one slot (the grant
+rate run), and the lanes' rate with flows taken from each bank in turn.
+
+Resets inside the block
+-----------------------
+
+The intake, lanes, wheel and initialisation unit are held in reset while the core is in reset, while BIST runs and
+while the block shifts, and restart from the initialisation sweep afterwards. The register file, the BIST
+controller and the SRAM wrappers follow the core reset alone. The RTL connects each unit to one of the four group
+clocks by its floorplan region (group 0: west crossing stage, lanes 0 and 1; group 1: intake, registers,
+initialisation, BIST; group 2: wheel and its banks; group 3: east crossing stage, lanes 2 and 3), and the flow
+regroups the registers by location.
 
 Internal interfaces
 -------------------
@@ -180,8 +206,11 @@ All signals are on ``clk`` unless noted. A pulse is high for one cycle.
      - ``request_valid``, ``request_ready``, ``request_flow[9:0]``, ``request_bytes[21:0]``
      - valid/ready; zero-byte requests are dropped in the intake
    * - ``u_wheel`` to lanes, per bank b
-     - ``rate_read[b]``, ``rate_row[b][7:0]``; back: ``rate_valid[b]``, ``rate_current[b][13:0]``
-     - ``rate_read`` only when ``slot_phase`` is 1, served at once; ``rate_valid`` two cycles later
+     - ``rate_read[b]``, ``rate_row[b][7:0]``; back: ``rate_valid[b]``, ``rate_current[b][13:0]``,
+       ``window_rate_urgent[b]``
+     - ``rate_read`` only when ``slot_phase`` is 1, and never in a cycle that follows one with
+       ``window_rate_urgent[b]`` high, served at once; ``rate_valid`` two cycles later; ``window_rate_urgent`` rises
+       one cycle before a register access of the lane has waited 8 cycles and falls once the access has its read slot
    * - ``u_wheel`` to lanes
      - ``hold_valid[7:0]``, ``hold_flow[7:0][9:0]``
      - the hold list

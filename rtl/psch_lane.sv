@@ -43,6 +43,7 @@ module psch_lane
   input  logic [RATE_WORD_BITS-1:0] window_rate_wdata,
   output logic [BANKS-1:0] window_rate_done,
   output logic [BANKS-1:0][RATE_WORD_BITS-1:0] window_rate_rdata,
+  output logic [BANKS-1:0] window_rate_urgent,
 
   // PARAMETERS
   input  logic [RATE_BITS-1:0] min_rate,
@@ -107,6 +108,14 @@ module psch_lane
 
   assign window_waiting = (|window_banks) && !window_busy;
   assign window_urgent = window_waiting && window_wait_count == WAIT_LIMIT;
+
+  // The wheel registers this flag and holds back a pop of a flow in these banks in the next read slot, which the
+  // lane then gives to the register access. It is raised one cycle early so that the wheel decides from flops, and
+  // it covers every bank of the lane, since the lane reads one of them per slot.
+  logic window_due;
+
+  assign window_due = window_waiting && window_wait_count >= WAIT_LIMIT - 4'd1;
+  assign window_rate_urgent = window_due ? OWNED : '0;
 
   logic [BANKS-1:0] event_banks;
   logic event_held;
@@ -342,6 +351,7 @@ module psch_lane
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!wheel_request || (slot_phase && !init_active));
+      assert (!(wheel_request && window_urgent));
       assert ((wheel_banks & (wheel_banks - 1'b1)) == '0);
       assert (!event_valid || event_banks != '0);
       assert (!(write_valid && slot_phase));

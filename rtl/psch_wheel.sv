@@ -25,6 +25,7 @@ module psch_wheel
   output logic [BANKS-1:0][ROW_BITS-1:0] rate_row,
   input  logic [BANKS-1:0] rate_valid,
   input  logic [BANKS-1:0][RATE_BITS-1:0] rate_current,
+  input  logic [BANKS-1:0] window_rate_urgent,
 
   // HOLD LIST
   output logic [HOLD_ENTRIES-1:0] hold_valid,
@@ -226,14 +227,25 @@ module psch_wheel
   // The decision is registered in the write slot before, so the rate read and the flow bank address come from
   // flops. The flow word read in the pop gives the next head one cycle later, so pops run every two cycles. A
   // reinsertion that stalls for buffer room costs one pop, whose missing reinsertion lets the ones behind it
-  // catch up, so that the stall does not delay every later reinsertion.
+  // catch up, so that the stall does not delay every later reinsertion. A register access that has waited 8
+  // cycles for a rate bank takes that bank's next read slot, so a pop whose head flow lies in that bank waits for
+  // the read slot after it.
   logic pop_ready;
   logic pop_go;
   logic pop_ready_next;
   logic [HOLD_BITS:0] pops_owed;
   logic reinsert_stalled;
+  logic [BANKS-1:0] rate_bank_claimed;
 
-  assign pop_go = pop_ready && current_occupied;
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      rate_bank_claimed <= '0;
+    end else begin
+      rate_bank_claimed <= window_rate_urgent;
+    end
+  end
+
+  assign pop_go = pop_ready && current_occupied && (current_head_bank & rate_bank_claimed) == '0;
 
   assign pop_ready_next = !slot_phase
     && hold_count < (HOLD_BITS + 1)'(HOLD_ENTRIES)
