@@ -1654,6 +1654,38 @@ module psch_tb;
   endtask
 
   // REGISTERS
+  task automatic lone_flow_gaps(input int unsigned flow, input int unsigned rate, input int unsigned quantum,
+                                input int unsigned grants);
+    logic [31:0] data;
+    longint granted;
+    longint start;
+    longint previous_now;
+    int unsigned gap;
+    window_write_rate(flow, rate_word(rate, rate, 0, 0));
+    reg_write_value(REG_QUANTUM, quantum);
+    send_txr({22'(quantum * grants), flow[9:0]});
+
+    for (int i = 0; i < grants; i++) begin
+      granted = granted_bytes[flow];
+      start = cycle;
+      while (granted_bytes[flow] == granted) begin
+        @(posedge clk);
+        if (cycle - start > 4000) fail($sformatf("lone flow %0d: grant %0d missing", flow, i));
+      end
+
+      reg_read(REG_NOW, data);
+      if (access_ack > last_transfer[flow] + (longint'(1) << slot_shift))
+        fail("NOW read more than a slot width after the grant");
+      if (i > 0 && ((longint'(data) - previous_now) & SLOT_MASK) != gap)
+        fail($sformatf("lone flow %0d: NOW moved from %0d to %0d between grants, expected a gap of %0d", flow,
+                       previous_now, data, gap));
+      previous_now = data;
+      gap = gap_slots(granted_bytes[flow] - granted, rate, slot_shift);
+    end
+
+    reg_write_value(REG_QUANTUM, 16384);
+  endtask
+
   task automatic run_registers();
     logic [31:0] data;
     logic [63:0] word;
@@ -1691,11 +1723,21 @@ module psch_tb;
       fail($sformatf("request for an idle flow granted %0d cycles after an advance, inside the current slot",
                      last_transfer[500] - previous_request));
 
+    // Lone flow at rate 2,000 with a 3,000-byte quantum. now holds while a grant waits and for a slot width after
+    // its transfer, and it cannot pass the slot that the flow was reinserted into, so NOW read right after each
+    // grant moves by exactly the previous grant's gap.
+    lone_flow_gaps(600, 2000, 3000, 3);
+
     // Reset values, through the model
     reset_both(8, 4);
     wait_ready();
     reg_expect(REG_WINDOW_RATE_HIGH, 32'h0);
-    for (int address = 0; address < 32; address++) reg_read(8'(address), data);
+
+    // Each address is read twice in a row, since a read must leave the register as it was
+    for (int address = 0; address < 32; address++) begin
+      reg_read(8'(address), data);
+      reg_read(8'(address), data);
+    end
     reg_expect(REG_ID, ID_VALUE);
     reg_expect(8'h3F, 32'h0);
     reg_expect(8'h80, 32'h0);
@@ -1791,6 +1833,20 @@ module psch_tb;
     if (data !== {22'd4000, 10'd201}) fail($sformatf("queued flow 200 has flow word %h, expected %h", data,
                                                      {22'd4000, 10'd201}));
     drain(100000);
+
+    // 128 flows of bank 0 with one grant each, all in one slot behind a held grant. Each pop is followed by a
+    // single idle write, so the wheel can pop from that bank in every read slot for 256 cycles. Window reads of a
+    // bank 0 flow must still meet the latency bound.
+    grant_mode = 0;
+    grant_level = 1'b0;
+    send_txr({22'd1, 10'd0});
+    wait_cycles(60);
+    for (int i = 1; i <= 128; i++) send_txr({22'd100, 10'(4 * i)});
+    window_select(4);
+    grant_level = 1'b1;
+    for (int i = 0; i < 4; i++) window_read_rate(4, word);
+    drain(100000);
+
     reg_write_value(REG_QUANTUM, 4096);
     reg_write_value(REG_MIN_RATE, 2000);
     reg_write_value(REG_AI_STEP, 200);
