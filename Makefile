@@ -1,0 +1,125 @@
+.DEFAULT_GOAL := place
+PYTHON     ?= python3
+PYTHON_EXE ?= python3
+
+# PHYSICAL FLOW SETTINGS
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_VARIANT ?= base
+FLOW_WORK    := $(CURDIR)/build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/psch/$(FLOW_VARIANT)
+FLOW_STAMPS  := $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
+NUM_CORES    ?= 8
+RTL_FILELIST ?= $(CURDIR)/rtl/files.f
+SDC_FILE     ?= $(CURDIR)/constraints/psch_flow.sdc
+export RTL_FILELIST SDC_FILE
+
+# The platform overwrites DONT_USE_CELLS in its own config, so the list goes on make's command line.
+# DFFHQx4 has no scan twin, which leaves yosys the DFFHQN flops.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+STAGE = $(PYTHON) scripts/flow_stage.py --stamps $(FLOW_STAMPS)
+
+TOOL_VERSIONS = $(shell openroad -version 2>&1) $(shell yosys -V 2>&1)
+DFT_SCRIPTS   = $(wildcard flow/dft)
+
+# PHYSICAL FLOW STAGES
+.PHONY: synth floorplan place cts route final check-floorplan flow-times layout-image power-sources
+
+synth:
+	$(STAGE) --stage synth --result $(FLOW_RESULTS)/1_synth.odb \
+		--settings "$(DONT_USE_CELLS) $(TOOL_VERSIONS)" \
+		--inputs flow/config.mk $(dir $(RTL_FILELIST)) $(SDC_FILE) -- \
+		$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+# flow/floorplan.py sizes the die from the synthesized cells before the stage, whose key covers it.
+floorplan: synth
+	$(PYTHON) flow/floorplan.py $(FLOW_RESULTS)
+	$(STAGE) --stage floorplan --after synth --result $(FLOW_RESULTS)/2_floorplan.odb \
+		--inputs flow/layout.mk flow/floorplan.py flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl $(DFT_SCRIPTS) -- \
+		$(ORFS) do-floorplan
+
+place: floorplan
+	$(STAGE) --stage place --after floorplan --result $(FLOW_RESULTS)/3_3_place_gp.odb \
+		--inputs $(DFT_SCRIPTS) -- \
+		$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# Legalisation of the global placement opens the clock tree stage.
+cts: place
+	$(STAGE) --stage cts --after place --result $(FLOW_RESULTS)/4_cts.odb \
+		--inputs flow/backend.mk flow/cts.tcl flow/cts_wires.tcl -- \
+		$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts
+
+route: cts
+	$(STAGE) --stage route --after cts --result $(FLOW_RESULTS)/5_route.odb -- \
+		$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+final: route
+	$(STAGE) --stage final --after route --result $(FLOW_RESULTS)/6_final.gds \
+		--inputs flow/final.tcl -- \
+		$(ORFS) do-finish do-gds
+
+# PHYSICAL FLOW CHECKS AND VIEWS
+FLOW_SETTINGS = MAX_ROUTING_LAYER MACRO_ROWS_HALO_X
+SCAN_CHECK   ?= --scan
+POWER_SOURCES ?= flow/power_sources.toml
+
+check-floorplan:
+	$(ORFS) $(addprefix print-,$(FLOW_SETTINGS)) > $(FLOW_RESULTS)/flow_settings.txt
+	openroad -exit -no_init -no_splash -threads 4 -python scripts/check_floorplan.py \
+		--floorplan $(FLOW_RESULTS)/2_floorplan.odb --placed $(FLOW_RESULTS)/3_3_place_gp.odb \
+		--limits signoff/psch.limits.toml --sources $(POWER_SOURCES) $(SCAN_CHECK) \
+		$$(sed -n 's/^\([A-Z_]*\): /--setting \1=/p' $(FLOW_RESULTS)/flow_settings.txt)
+
+flow-times:
+	@for stage in synth floorplan place cts route final; do \
+		test -f $(FLOW_STAMPS)/$$stage.time && echo "$$stage $$(cat $(FLOW_STAMPS)/$$stage.time) s"; \
+	done; true
+
+power-sources:
+	$(PYTHON) flow/floorplan.py $(FLOW_RESULTS) --sources $(POWER_SOURCES)
+
+# The picture shows the placed cells and macros without the power mesh above M4.
+LAYOUT_STAGE ?= 3_3_place_gp
+LAYOUT_IMAGE ?= $(FLOW_WORK)/$(FLOW_VARIANT)_$(LAYOUT_STAGE).png
+PLATFORM_LEF  = $(FLOW_HOME)/platforms/asap7/lef
+
+layout-image:
+	printf 'read_db %s\nwrite_def %s\n' $(FLOW_RESULTS)/$(LAYOUT_STAGE).odb $(FLOW_RESULTS)/$(LAYOUT_STAGE).def > $(FLOW_RESULTS)/write_def.tcl
+	openroad -exit -no_init -no_splash $(FLOW_RESULTS)/write_def.tcl
+	$(PYTHON_EXE) scripts/layout_image.py $(FLOW_RESULTS)/$(LAYOUT_STAGE).def $(LAYOUT_IMAGE) \
+		--hide M5,M6,M7,M8,M9,V4,V5,V6,V7,V8 \
+		$(addprefix --lef ,$(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+			$(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_LEF)/fakeram_256x64.lef \
+			$(PLATFORM_LEF)/fakeram7_256x32.lef)
+
+# VERIFICATION AND SIGN-OFF
+SIGNOFF_CONFIG = signoff/psch.toml
+PLACED_DB      = $(FLOW_RESULTS)/3_3_place_gp.odb
+
+.PHONY: model-test bench early four-state ci
+
+model-test:
+	$(PYTHON) -m pytest -q model
+	$(PYTHON) model/make_cases.py --check
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB) --out build/signoff/early
+
+# FOUR-STATE RESET SIMULATION
+four-state:
+	scripts/four_state_sim.sh --out build/fourstate
+
+# The checks that every landing runs: model, bench with mutants, the flow through global placement, the early
+# sign-off of the placed database, and the floorplan and scan targets.
+ci:
+	scripts/ci_checks.sh
