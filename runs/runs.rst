@@ -1,0 +1,49 @@
+Runs
+====
+
+Each run of the flow that decided something, with the stage it reached. Slack is at the slow corner in ``func``,
+from the flow's own report (ideal clocks before the tree). Area is the placed standard cells and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - t1
+     - before eed2c6b
+     - floorplan, stopped in the scan swap
+     -
+     -
+     -
+     -
+     -
+     - 9,724 synthesized
+     - ``t1_scan_swap.rst``
+   * - t2
+     - before eed2c6b
+     - global placement, diverged
+     -
+     -
+     -
+     - 1.044 in the fences
+     -
+     -
+     - ``t2_fence_divergence.rst``
+   * - t3
+     - a636680
+     - global placement
+     - -52.7
+     - -963
+     - not judged before the tree
+     - 0.194 placement, 1.55% of tiles estimated
+     - not routed
+     - 11,070
+     - ``t3_trial_placement.rst``

@@ -9,16 +9,17 @@ west to east through two flop stages.
 ![Global placement of the trial netlist](runs/trial_placement.png)
 
 The block is **not signed off**. The trial netlist is placed; clock trees, routing and the full sign-off run are
-still to come. Figures below come from the runs in `runs/`, on commit recorded there.
+still to come. Figures below come from the runs in `runs/`, each on the commit that its record names; the bench figures come
+from commit 6db8dc5.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock | 800 MHz at SS, 0.63 V, 100 C | placed worst slack -33 ps in `func` (goal for this stage: -62 ps or better) | `runs/trial_placement.rst` |
-| size | about 50,000 placed instances | 42,444 cells after synthesis, `LANES` = 4 | `runs/trial_placement.rst` |
-| floorplan | 2:1 at 50% starting utilization | 216 x 108 um, 47% at the floorplan | `runs/trial_placement.rst` |
+| core clock | 800 MHz at SS, 0.63 V, 100 C | worst slack -52.7 ps in `func` at global placement, ideal clocks (goal for this stage: -62 ps or better) | `runs/t3_trial_placement.rst` |
+| size | about 50,000 placed instances | 50,105 placed (43,150 after synthesis), `LANES` = 4 | `runs/t3_trial_placement.rst` |
+| floorplan | 2:1 at 50% starting utilization | 216 x 108 um, 47% at the floorplan | `runs/t3_trial_placement.rst` |
 | events per lane | at least 0.49 a cycle | 0.50 (2.0 a cycle over four lanes) | bench `test=workload` |
 | grants | at least 0.49 a cycle | 0.495 | bench `test=workload` |
-| scan | 16 chains within 5% | 347 to 348 flops, 0.3% | `runs/trial_placement.rst` |
+| scan | 16 chains within 5% | 347 to 348 flops, 0.3% | `runs/t3_trial_placement.rst` |
 | mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | `signoff run --only mutants` |
 | SLVT share | at most 32% of cells | not measured yet | |
 | setup and hold, all modes | closed at SS and FF | not run yet | |
