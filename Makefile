@@ -103,7 +103,7 @@ layout-image:
 SIGNOFF_CONFIG = signoff/psch.toml
 PLACED_DB      = $(FLOW_RESULTS)/3_3_place_gp.odb
 
-.PHONY: model-test bench early four-state ci
+.PHONY: model-test bench early four-state ci vt-share
 
 model-test:
 	$(PYTHON) -m pytest -q model
@@ -123,3 +123,9 @@ four-state:
 # sign-off of the placed database, and the floorplan and scan targets.
 ci:
 	scripts/ci_checks.sh
+
+# SLVT SHARE
+VT_DB ?= $(PLACED_DB)
+
+vt-share:
+	openroad -exit -no_init -no_splash -python scripts/vt_share.py $(VT_DB)

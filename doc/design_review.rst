@@ -57,7 +57,8 @@ First review
      - serious
      - Each shift clock is ``test_clk`` gated by a clock gate, so all are low while ``test_clk`` is stopped low or
        ``scan_en`` is low. The tester's order is stated in the integration notes.
-     - scan shift simulation through every chain on the final netlist (``make scan-sim``)
+     - scan shift simulation through every chain on the final netlist; not written yet, listed in
+       ``signoff/pending``
    * - R7
      - After memory BIST the banks hold March data, so flows look queued on no list and rates are 0.
      - serious
@@ -68,19 +69,21 @@ First review
        rule.
      - serious
      - The front end stays on ``reg_clk`` in capture and moves to a shift clock only in shift.
-     - sign-off timing in the ``capture`` mode
+     - sign-off timing in the ``capture`` mode; not run yet, since the flow stops at placement. The early run
+       holds the capture constraints to their budgets
    * - R9
      - The macros block M1 to M4, so most bus bits cannot use M4 over the macro rows.
      - minor
      - The bus runs on M6 across the block, and M6 straps keep the stock density over the macro rows.
-     - global-route congestion map of the first placement in ``runs/``
+     - global-route congestion map of the first placement; not run yet, the placed run t3 estimates 1.55% of
+       tiles overflowed
    * - R10
      - The Liberty already charges about 2.3 mW per macro at 800 MHz, so adding the required figures on top would
        double-count, and in shift the macros would still be clocked.
      - minor
      - Macro power comes from the Liberty, ``macro_mw`` adds only a shortfall, and the wrappers stop the macro
        clocks in shift.
-     - power reports of both workloads, with per-macro power against the required figures
+     - power reports of both workloads, with per-macro power against the required figures; not run yet
 
 Second review
 -------------
@@ -129,7 +132,7 @@ Second review
      - serious
      - The tester stops every clock, ``reg_clk`` included, before each change of ``scan_en``, and pulses
        ``reg_clk`` only for intended captures. The integration notes state it.
-     - scan sequence in the integration notes; the scan shift simulation applies it
+     - scan sequence in the integration notes; the scan shift simulation will apply it and is not written yet
    * - S6
      - With a plain compare, ``now`` = 4,194,300 and a gap of 200 give a paced slot of 196 that looks past, so the
        flow is granted up to 200 slots early. With a half-range compare, a flow idle since ``now`` = 2,400,000 at

@@ -259,6 +259,26 @@ Floorplan
 ---------
 
 The die is a 2:1 rectangle sized for 50% utilization. Rate banks stand along the north edge, next to their lanes,
-and flow and bucket banks along the south edge, next to the wheel and the grant pins. The crossing stages are fenced
-strips along the west and east edges. The flow scripts derive the sizes from the first synthesis and record them
-in the run records.
+and flow and bucket banks along the south edge, next to the wheel and the grant pins. Each pair of macros is
+mirrored so that both pin edges face one channel of 12 um. The crossing stages are fenced strips along the west and
+east edges, with a column of 4.32 um between each strip and its pins for the port buffers.
+
+``flow/floorplan.py`` derives the size from the synthesized netlist, counting every flop as its scan twin and
+adding the taps. The trial synthesis gave 5,360 um2 of standard cells, 5,767 um2 once the flops are scan flops,
+about 199 um2 of taps and 4,916 um2 of macros (four 16.72 x 42 um and six 8.36 x 42 um). At 50% the core needs
+about 21,760 um2. With the core 2.16 um inside the die and its height rounded up to the row grid, the die is
+216 x 108 um and the core 211.7 x 103.7 um, at 49.6%. The floorplan stage reports 47% because it counts the flops
+before the swap. Each crossing strip holds 544 flops at a density of 0.5. The macro rows take 42 um at the north and
+south, which leaves a middle band of about 20 um.
+
+The bumps are a 50 um checkerboard of VDD and VSS, four columns by two rows over the die, and feed an M8/M9 mesh
+with M9 straps of 1.6 um at a 10 um pitch. Straps on M5 to M7 and rails on M1 and M2 carry the current down.
+
+Timing budgets
+--------------
+
+A register-to-register path at the slow corner has 1,250 ps less 30 ps of setup uncertainty, less 5% of its own
+delay for on-chip variation, so logic and wire get about 1,160 ps. The SRAM read costs 218 ps plus its 10% derate,
+240 ps, before the forward select. A port path gets 750 ps inside the block for inputs and outputs on ``clk`` at the
+500 ps budgets, 625 ps on the crossing bus, and 3,000 ps on the register port, so every port meets a register next
+to its pin.

@@ -53,6 +53,8 @@ Checks
   rule, in all four modes at both corners.
 - ``make check-floorplan``: utilization, 2:1 outline, macro rows and orientation, pin sides and bus heights,
   routing layers, power mesh layers, 16 chains within 5%.
+- ``make vt-share``: 3,871 SLVT cells of 45,907 standard cells, 8.4% (limit 32%). The script failed as intended
+  when run with ``--limit 5``.
 
 Not run: clock tree, routing, the global-route congestion map that R9 asks for, and every check that needs a routed
 database. The layout picture ``trial_placement.png`` is made by ``make layout-image`` from this run's placed

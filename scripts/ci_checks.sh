@@ -38,6 +38,7 @@ run_check bench signoff_partial build/ci/bench.log run signoff/psch.toml --only 
 run_check place make place
 run_check early signoff_partial build/ci/early.log run signoff/psch.toml --early build/flow/results/asap7/psch/base/3_3_place_gp.odb --out build/ci/early
 run_check floorplan make check-floorplan
+run_check vt-share make vt-share
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

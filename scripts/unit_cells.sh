@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+# Cells by unit: the RTL with its hierarchy kept, mapped to the LVT cells at SS before any buffering.
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/unit_cells
+lib=$FLOW_HOME/platforms/asap7/lib/NLDM
+mkdir -p "$out"
+
+for group in SIMPLE AO OA INVBUF; do
+  zcat "$lib"/asap7sc7p5t_${group}_LVT_SS_nldm_2*.lib.gz > "$out/$group.lib"
+done
+
+cat > "$out/unit_cells.ys" <<SCRIPT
+read_liberty -lib $out/INVBUF.lib $out/AO.lib $lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $lib/fakeram_256x64.lib $lib/fakeram7_256x32.lib
+read_slang --keep-hierarchy $(tr '\n' ' ' < rtl/files.f)
+hierarchy -top psch
+chformal -remove
+synth -top psch
+abc -liberty $out/SIMPLE.lib -liberty $out/AO.lib -liberty $out/OA.lib -liberty $out/INVBUF.lib
+opt_clean
+dfflibmap -dont_use DFFHQx4* -liberty $lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+tee -q -o $out/stat.txt stat
+SCRIPT
+
+TMPDIR=/tmp yosys -q -s "$out/unit_cells.ys"
+
+python3 - "$out/stat.txt" <<'PYTHON'
+import collections
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+units = collections.Counter()
+for match in re.finditer(r"=== (\S+) ===\s.*?\n\s+(\d+) cells\n", text, re.S):
+    module, cells = match.group(1), int(match.group(2))
+    path = module.split("$", 1)[1].split(".") if "$" in module else ["psch"]
+    unit = re.sub(r"\[\d+\]", "[*]", path[1]) if len(path) > 1 else "top"
+    units[unit] += cells
+for unit, cells in units.most_common():
+    print(f"{unit:24s} {cells:7d}")
+print(f"{'total':24s} {sum(units.values()):7d}")
+PYTHON

@@ -16,12 +16,12 @@ from commit 6db8dc5.
 |---|---|---|---|
 | core clock | 800 MHz at SS, 0.63 V, 100 C | worst slack -52.7 ps in `func` at global placement, ideal clocks (goal for this stage: -62 ps or better) | `runs/t3_trial_placement.rst` |
 | size | about 50,000 placed instances | 50,105 placed (43,150 after synthesis), `LANES` = 4 | `runs/t3_trial_placement.rst` |
-| floorplan | 2:1 at 50% starting utilization | 216 x 108 um, 47% at the floorplan | `runs/t3_trial_placement.rst` |
+| floorplan | 2:1 at 50% starting utilization | 216 x 108 um, 49.6% with scan flops and taps | `runs/t3_trial_placement.rst` |
 | events per lane | at least 0.49 a cycle | 0.50 (2.0 a cycle over four lanes) | bench `test=workload` |
 | grants | at least 0.49 a cycle | 0.495 | bench `test=workload` |
 | scan | 16 chains within 5% | 347 to 348 flops, 0.3% | `runs/t3_trial_placement.rst` |
 | mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | `signoff run --only mutants` |
-| SLVT share | at most 32% of cells | not measured yet | |
+| SLVT share | at most 32% of cells | 8.4% at global placement (`make vt-share`) | `runs/t3_trial_placement.rst` |
 | setup and hold, all modes | closed at SS and FF | not run yet | |
 | static IR drop | within 3% per rail at 1.25 times power | not run yet | |
 
@@ -50,11 +50,13 @@ is the project's sign-off. Python packages are listed in `requirements.txt`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the checks of every landing: model self-tests, four-state reset simulation, bench with mutants, flow through global placement, early sign-off of the placed database, floorplan and scan targets. `.ci/run` calls it |
+| `make ci` | the checks of every landing: model self-tests, four-state reset simulation, bench with mutants, flow through global placement, early sign-off of the placed database, floorplan and scan targets, SLVT share. `.ci/run` calls it |
 | `make place` | synthesis, floorplan, power grid, scan insertion and global placement under `build/flow/` |
 | `make bench` | `signoff run signoff/psch.toml --only lock,design,bench,mutants` |
 | `make four-state` | Icarus four-state simulation: no control output unknown after reset |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make vt-share` | SLVT share of the placed cells, at most 32% |
+| `scripts/unit_cells.sh` | cells by unit, as in `runs/cell_count.rst` |
 
 Stages rerun when the content of their inputs changes, so `build/` may be kept between checkouts.
 
