@@ -103,7 +103,7 @@ layout-image:
 SIGNOFF_CONFIG = signoff/psch.toml
 PLACED_DB      = $(FLOW_RESULTS)/3_3_place_gp.odb
 
-.PHONY: model-test bench early four-state ci vt-share
+.PHONY: model-test bench early four-state ci vt-share scan-sim
 
 model-test:
 	$(PYTHON) -m pytest -q model
@@ -129,3 +129,9 @@ VT_DB ?= $(PLACED_DB)
 
 vt-share:
 	openroad -exit -no_init -no_splash -python scripts/vt_share.py $(VT_DB)
+
+# SCAN SHIFT SIMULATION
+SCAN_DB ?= $(FLOW_RESULTS)/6_final.odb
+
+scan-sim:
+	$(PYTHON) scripts/scan_sim.py --odb $(SCAN_DB) --chains $(FLOW_RESULTS)/scan_chains.txt --out build/scansim

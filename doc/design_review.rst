@@ -57,8 +57,8 @@ First review
      - serious
      - Each shift clock is ``test_clk`` gated by a clock gate, so all are low while ``test_clk`` is stopped low or
        ``scan_en`` is low. The tester's order is stated in the integration notes.
-     - scan shift simulation through every chain on the final netlist; not written yet, listed in
-       ``signoff/pending``
+     - scan shift simulation through every chain (``make scan-sim``); passes on the placed and clock-tree
+       databases, not yet run on a final netlist
    * - R7
      - After memory BIST the banks hold March data, so flows look queued on no list and rates are 0.
      - serious
@@ -132,7 +132,7 @@ Second review
      - serious
      - The tester stops every clock, ``reg_clk`` included, before each change of ``scan_en``, and pulses
        ``reg_clk`` only for intended captures. The integration notes state it.
-     - scan sequence in the integration notes; the scan shift simulation will apply it and is not written yet
+     - scan sequence in the integration notes, which the scan shift simulation applies
    * - S6
      - With a plain compare, ``now`` = 4,194,300 and a gap of 200 give a paced slot of 196 that looks past, so the
        flow is granted up to 200 slots early. With a half-range compare, a flow idle since ``now`` = 2,400,000 at

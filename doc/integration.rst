@@ -112,12 +112,13 @@ Scan sequence
 Every group and front-end clock mux switches on ``scan_en``. A mux must only switch while both of its inputs are
 low, so the tester stops every clock low before each change of ``scan_en``, ``reg_clk`` included.
 
-1. Set ``test_mode`` high with every clock stopped low.
+1. With ``test_mode`` low, give ``test_clk`` at least four pulses, which resets the shift clock generator to group 0.
+   Then set ``test_mode`` high with every clock stopped low.
 2. Raise ``scan_en``. Start ``test_clk`` at up to 400 MHz. The block derives ``shift_clk0`` to ``shift_clk3`` at a
    quarter of that rate, each a quarter period after the one before. Chains of group g shift on ``shift_clkg``, so
    apply ``scan_in[4g+c]`` and strobe ``scan_out[4g+c]`` on that group's clock. Each chain inverts data at every
    flop, since the kit's scan flop has only an inverted output. ``scan_chains.txt`` gives each chain's flops in
-   order.
+   order. Shift in multiples of four ``test_clk`` cycles, so that the generator ends each load at group 0.
 3. Stop ``test_clk`` low, then lower ``scan_en``.
 4. Capture: pulse ``clk`` once for logic captured on ``clk``, and pulse ``reg_clk`` only if the pattern captures
    into the register-port front end. ``reg_clk`` stays low otherwise.

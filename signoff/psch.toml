@@ -99,3 +99,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin after the floorplan and stitches the chains after placement"
+
+# POWER
+# Feed points on the M9 straps under the 50 um bump checkerboard, written by make power-sources.
+[power]
+from_ns = "power_start_ns"
+to_ns = "power_end_ns"
+sources.VDD = [["M9", 30.5, 21.0], ["M9", 30.5, 25.0], ["M9", 30.5, 29.0], ["M9", 30.5, 33.0], ["M9", 30.5, 37.0], ["M9", 40.5, 21.0], ["M9", 40.5, 25.0], ["M9", 40.5, 29.0], ["M9", 40.5, 33.0], ["M9", 40.5, 37.0], ["M9", 130.5, 21.0], ["M9", 130.5, 25.0], ["M9", 130.5, 29.0], ["M9", 130.5, 33.0], ["M9", 130.5, 37.0], ["M9", 140.5, 21.0], ["M9", 140.5, 25.0], ["M9", 140.5, 29.0], ["M9", 140.5, 33.0], ["M9", 140.5, 37.0], ["M9", 80.5, 71.0], ["M9", 80.5, 75.0], ["M9", 80.5, 79.0], ["M9", 80.5, 83.0], ["M9", 80.5, 87.0], ["M9", 90.5, 71.0], ["M9", 90.5, 75.0], ["M9", 90.5, 79.0], ["M9", 90.5, 83.0], ["M9", 90.5, 87.0], ["M9", 180.5, 71.0], ["M9", 180.5, 75.0], ["M9", 180.5, 79.0], ["M9", 180.5, 83.0], ["M9", 180.5, 87.0], ["M9", 190.5, 71.0], ["M9", 190.5, 75.0], ["M9", 190.5, 79.0], ["M9", 190.5, 83.0], ["M9", 190.5, 87.0]]
+sources.VSS = [["M9", 75.5, 21.0], ["M9", 75.5, 25.0], ["M9", 75.5, 29.0], ["M9", 75.5, 33.0], ["M9", 75.5, 37.0], ["M9", 85.5, 21.0], ["M9", 85.5, 25.0], ["M9", 85.5, 29.0], ["M9", 85.5, 33.0], ["M9", 85.5, 37.0], ["M9", 175.5, 21.0], ["M9", 175.5, 25.0], ["M9", 175.5, 29.0], ["M9", 175.5, 33.0], ["M9", 175.5, 37.0], ["M9", 185.5, 21.0], ["M9", 185.5, 25.0], ["M9", 185.5, 29.0], ["M9", 185.5, 33.0], ["M9", 185.5, 37.0], ["M9", 25.5, 71.0], ["M9", 25.5, 75.0], ["M9", 25.5, 79.0], ["M9", 25.5, 83.0], ["M9", 25.5, 87.0], ["M9", 35.5, 71.0], ["M9", 35.5, 75.0], ["M9", 35.5, 79.0], ["M9", 35.5, 83.0], ["M9", 35.5, 87.0], ["M9", 125.5, 71.0], ["M9", 125.5, 75.0], ["M9", 125.5, 79.0], ["M9", 125.5, 83.0], ["M9", 125.5, 87.0], ["M9", 135.5, 71.0], ["M9", 135.5, 75.0], ["M9", 135.5, 79.0], ["M9", 135.5, 83.0], ["M9", 135.5, 87.0]]
