@@ -75,8 +75,7 @@ First review
      - The macros block M1 to M4, so most bus bits cannot use M4 over the macro rows.
      - minor
      - The bus runs on M6 across the block, and M6 straps keep the stock density over the macro rows.
-     - global-route congestion map of the first placement; not run yet, the placed run t3 estimates 1.55% of
-       tiles overflowed
+     - global-route congestion report of the first routed run t4: no overflow, M6 at 45% with the bus
    * - R10
      - The Liberty already charges about 2.3 mW per macro at 800 MHz, so adding the required figures on top would
        double-count, and in shift the macros would still be clocked.

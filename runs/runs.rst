@@ -47,3 +47,13 @@ from the flow's own report (ideal clocks before the tree). Area is the placed st
      - not routed
      - 11,070
      - ``t3_trial_placement.rst``
+   * - t4
+     - 1f9abc3
+     - global route, stopped in repair
+     - -26.4 at global route
+     -
+     - 4,466 hold buffers; skew 300 ps to the macro gates
+     - 0 on every layer
+     - not routed
+     -
+     - ``t4_clock_tree_global_route.rst``
