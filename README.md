@@ -8,8 +8,8 @@ west to east through two flop stages.
 
 ![Global placement of the trial netlist](runs/trial_placement.png)
 
-The block is **not signed off**. The trial netlist is placed; clock trees, routing and the full sign-off run are
-still to come. Figures below come from the runs in `runs/`, each on the commit that its record names; the bench figures come
+The block is **not signed off**. The trial netlist is placed, a first clock tree is built and globally routed
+with no overflow, and detailed routing, GDS and the full sign-off run are still to come. Figures below come from the runs in `runs/`, each on the commit that its record names; the bench figures come
 from commit 6db8dc5.
 
 | target | required | measured | run |
@@ -22,7 +22,8 @@ from commit 6db8dc5.
 | scan | 16 chains within 5% | 347 to 348 flops, 0.3% | `runs/t3_trial_placement.rst` |
 | mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | `signoff run --only mutants` |
 | SLVT share | at most 32% of cells | 8.4% at global placement (`make vt-share`) | `runs/t3_trial_placement.rst` |
-| setup and hold, all modes | closed at SS and FF | not run yet | |
+| setup and hold, all modes | closed at SS and FF | not run yet; -26.4 ps setup in `func` during repair at global route | `runs/t4_clock_tree_global_route.rst` |
+| routing | no overflow before detailed routing | 0 on every layer at global route | `runs/t4_clock_tree_global_route.rst` |
 | static IR drop | within 3% per rail at 1.25 times power | not run yet | |
 
 ## Layout of the repository
@@ -62,4 +63,11 @@ Stages rerun when the content of their inputs changes, so `build/` may be kept b
 
 ## Status
 
-Open items stand in `signoff/pending` with their figures. The RTL is not frozen yet.
+Closed for this stage: the RTL at full size with its testbench, mutants and four-state reset simulation; the
+constraints of all four modes, held to the specification's limits by `signoff run --early` on the placed database;
+the floorplan, scan chains and SLVT share at placement; the scan shift simulation on the placed and clock-tree
+databases.
+
+Open: the clock tree plan (the macro clock gates and the crossing strips, run t4), detailed routing, the final
+netlist and every check that needs it, power and IR drop, group skew, and the hand-off views. Each stands in
+`signoff/pending` with its figure. The RTL is not frozen yet.
