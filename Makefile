@@ -135,3 +135,51 @@ SCAN_DB ?= $(FLOW_RESULTS)/6_final.odb
 
 scan-sim:
 	$(PYTHON) scripts/scan_sim.py --odb $(SCAN_DB) --chains $(FLOW_RESULTS)/scan_chains.txt --out build/scansim
+
+# FULL SIGN-OFF
+# Every level from the committed files to GDS, the sign-off command on both workloads, and the project's own checks
+# on the final database. Each step runs even when an earlier one fails; the target fails when any of them did.
+FINAL_DB = $(FLOW_RESULTS)/6_final.odb
+
+.PHONY: signoff signoff-command signoff-shift signoff-scripts
+
+signoff: final
+	status=0; \
+	$(MAKE) signoff-command || status=1; \
+	$(MAKE) signoff-shift || status=1; \
+	$(MAKE) signoff-scripts || status=1; \
+	exit $$status
+
+signoff-command:
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/psch
+
+signoff-shift:
+	signoff run signoff/psch_shift.toml --only power,ir --out build/signoff/psch-shift
+
+signoff-scripts:
+	status=0; \
+	$(MAKE) scan-sim SCAN_DB=$(FINAL_DB) || status=1; \
+	$(MAKE) four-state || status=1; \
+	$(MAKE) vt-share VT_DB=$(FINAL_DB) || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) group-skew || status=1; \
+	exit $$status
+
+# GROUP CLOCK SKEW
+SKEW_DB   ?= $(FINAL_DB)
+SKEW_SPEF ?= build/signoff/psch/parasitics/SS.spef
+
+.PHONY: group-skew handoff
+
+group-skew:
+	env TMPDIR=/tmp FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -no_splash -threads 4 -python scripts/group_skew.py \
+		$(SKEW_DB) --corner SS --spef $(SKEW_SPEF) --chains $(FLOW_RESULTS)/scan_chains.txt \
+		--report build/groupskew/report.txt
+
+# HAND-OFF VIEWS
+# Parasitics come from the sign-off run's own extraction.
+HANDOFF_OUT     ?= build/handoff
+HANDOFF_SIGNOFF ?= build/signoff/psch
+
+handoff: final
+	scripts/handoff.sh --results $(FLOW_RESULTS) --stage 6_final --out $(HANDOFF_OUT) --signoff $(HANDOFF_SIGNOFF)

@@ -1,0 +1,10 @@
+include = "signoff/psch.base.toml"
+name = "psch-shift"
+
+# SHIFT WORKLOAD
+# The bench's shift run loads random data through all 16 chains for 4,000 test_clk cycles.
+[power]
+mode = "shift"
+workload = "test=shift"
+from_ns = "shift_start_ns"
+to_ns = "shift_end_ns"
