@@ -110,7 +110,7 @@ model-test:
 	$(PYTHON) model/make_cases.py --check
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB) --out build/signoff/early

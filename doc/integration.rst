@@ -7,7 +7,10 @@ flat ASAP7 macro. The port list and register map are in the interface note.
 Hand-off views
 --------------
 
-``make handoff`` builds the views below from a clean checkout into ``build/handoff/``.
+``make handoff`` builds the views below into ``build/handoff/`` from the final database and the sign-off run's
+extraction. Each timing model is written in a session with only its own corner loaded, from the functional SDC
+without ``set_driving_cell``, so that a fast view never carries slow clock-to-output delays. The models carry no
+derate: the top applies its own 5% to the block. ``MANIFEST`` lists each file with its SHA-256 and the commit.
 
 .. list-table::
    :header-rows: 1
@@ -18,12 +21,12 @@ Hand-off views
      - ``psch.gds``
    * - abstract
      - ``psch.lef``
-   * - timing, slow and fast
-     - ``psch_slow.lib``, ``psch_fast.lib``
-   * - netlist
-     - ``psch.v``
+   * - timing at SS, TT and FF
+     - ``psch_ss.lib``, ``psch_tt.lib``, ``psch_ff.lib``
+   * - netlist, and with supply pins for LVS
+     - ``psch.v``, ``psch_pg.v``
    * - parasitics
-     - ``psch_slow.spef``, ``psch_fast.spef``
+     - ``psch_ss.spef``, ``psch_tt.spef``, ``psch_ff.spef``
    * - constraints, one per mode
      - ``psch_func.sdc``, ``psch_shift.sdc``, ``psch_capture.sdc``, ``psch_bist.sdc``
    * - scan chain order by group

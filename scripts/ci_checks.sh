@@ -34,7 +34,7 @@ mkdir -p build/ci
 
 run_check model make model-test
 run_check four-state make four-state
-run_check bench signoff_partial build/ci/bench.log run signoff/psch.toml --only lock,design,bench,mutants --out build/ci/bench
+run_check bench signoff_partial build/ci/bench.log run signoff/psch.toml --only lock,design,bench,mutants,coverage --out build/ci/bench
 run_check place make place
 run_check early signoff_partial build/ci/early.log run signoff/psch.toml --early build/flow/results/asap7/psch/base/3_3_place_gp.odb --out build/ci/early
 run_check floorplan make check-floorplan
