@@ -57,3 +57,13 @@ from the flow's own report (ideal clocks before the tree). Area is the placed st
      - not routed
      -
      - ``t4_clock_tree_global_route.rst``
+   * - t5
+     - 48a4620
+     - global route, stopped in repair
+     - -19.2 at global route
+     -
+     - 3,785 hold buffers; SRAM clocks -23 to +16 ps of the group mean
+     - 0 on every layer
+     - not routed
+     - 11,257
+     - ``t5_macro_clock_taps.rst``

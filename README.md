@@ -8,8 +8,9 @@ west to east through two flop stages.
 
 ![Global placement of the trial netlist](runs/trial_placement.png)
 
-The block is **not signed off**. The trial netlist is placed, a first clock tree is built and globally routed
-with no overflow, and detailed routing, GDS and the full sign-off run are still to come. Figures below come from the runs in `runs/`, each on the commit that its record names; the bench figures come
+The block is **not signed off**. The netlist is placed, the clock trees are built to the group plan with the SRAM
+clocks on the register tree, and the design is globally routed with no overflow. Detailed routing, GDS and the full
+sign-off run are still to come. Figures below come from the runs in `runs/`, each on the commit that its record names; the bench figures come
 from commit 6db8dc5.
 
 | target | required | measured | run |
@@ -22,8 +23,10 @@ from commit 6db8dc5.
 | scan | 16 chains within 5% | 347 to 348 flops, 0.3% | `runs/t3_trial_placement.rst` |
 | mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | `signoff run --only mutants` |
 | SLVT share | at most 32% of cells | 8.4% at global placement (`make vt-share`) | `runs/t3_trial_placement.rst` |
-| setup and hold, all modes | closed at SS and FF | not run yet; -26.4 ps setup in `func` during repair at global route | `runs/t4_clock_tree_global_route.rst` |
-| routing | no overflow before detailed routing | 0 on every layer at global route | `runs/t4_clock_tree_global_route.rst` |
+| setup and hold, all modes | closed at SS and FF | not run yet; +0.6 ps setup after the tree (placement parasitics), -19.2 ps in `func` during repair at global route | `runs/t5_macro_clock_taps.rst` |
+| group trees | under 30 ps apart at SS | 12.4 ps after the tree, placement parasitics (`scripts/group_skew.py`) | `runs/t5_macro_clock_taps.rst` |
+| routing | no overflow before detailed routing | 0 on every layer at global route | `runs/t5_macro_clock_taps.rst` |
+| coverage | 90% of lines and branches | 99.3% and 99.4% | `signoff run --only coverage` |
 | static IR drop | within 3% per rail at 1.25 times power | not run yet | |
 
 ## Layout of the repository
@@ -53,7 +56,11 @@ is the project's sign-off. Python packages are listed in `requirements.txt`.
 |---|---|
 | `make ci` | the checks of every landing: model self-tests, four-state reset simulation, bench with mutants, flow through global placement, early sign-off of the placed database, floorplan and scan targets, SLVT share. `.ci/run` calls it |
 | `make place` | synthesis, floorplan, power grid, scan insertion and global placement under `build/flow/` |
-| `make bench` | `signoff run signoff/psch.toml --only lock,design,bench,mutants` |
+| `make bench` | `signoff run signoff/psch.toml --only lock,design,bench,mutants,coverage` |
+| `make route`, `make final` | clock trees, routing, fill and GDS |
+| `make signoff` | every stage from the committed files to GDS, `signoff run` on `signoff/psch.toml` and the shift workload (`signoff/psch_shift.toml`, power and IR), then the scan flush, four-state, SLVT share, floorplan and group skew scripts on the final database |
+| `make group-skew` | mean clock arrival of the four group trees at SS, at most 30 ps apart |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC under `build/handoff/` |
 | `make four-state` | Icarus four-state simulation: no control output unknown after reset |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make vt-share` | SLVT share of the placed cells, at most 32% |
@@ -63,11 +70,18 @@ Stages rerun when the content of their inputs changes, so `build/` may be kept b
 
 ## Status
 
-Closed for this stage: the RTL at full size with its testbench, mutants and four-state reset simulation; the
-constraints of all four modes, held to the specification's limits by `signoff run --early` on the placed database;
-the floorplan, scan chains and SLVT share at placement; the scan shift simulation on the placed and clock-tree
-databases.
+RTL freeze: commit b81be0e, the last that changed `rtl/`. Later RTL changes need a reason from a report, a review or
+a failing test. The one candidate is the lanes' `write_word` path from the register file's `rtt_high`, which misses
+by 19 ps at global route (run t5); a local copy of the parameters in each lane is the planned change if routing
+does not close it.
 
-Open: the clock tree plan (the macro clock gates and the crossing strips, run t4), detailed routing, the final
-netlist and every check that needs it, power and IR drop, group skew, and the hand-off views. Each stands in
-`signoff/pending` with its figure. The RTL is not frozen yet.
+Closed for this stage: the RTL at full size with its testbench, mutants, coverage and four-state reset simulation;
+the constraints of all four modes, held to the specification's limits by `signoff run --early` on the placed
+database; the floorplan, scan chains and SLVT share at placement; the scan shift simulation on the placed and
+clock-tree databases; the clock trees to the group plan, with the SRAM clocks within 23 ps of their group mean and
+the group means 12.4 ps apart (run t5).
+
+Open: detailed routing, fill and GDS, the final netlist and every check that needs it (timing in all modes, power
+and IR for both workloads, DRC, LVS, gate simulation on the final netlist), the scan flush and group skew on the
+final database, and the hand-off views, whose scripts exist but have not run on a final database. Each stands in
+`signoff/pending` with its figure.
