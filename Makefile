@@ -56,14 +56,44 @@ cts: place
 		--inputs flow/backend.mk flow/cts.tcl flow/cts_wires.tcl -- \
 		$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts
 
+# Timing repair at global route runs in flow/grt.tcl with a bound on its setup iterations.
+ROUTE_SETTINGS = SKIP_INCREMENTAL_REPAIR=1 POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/grt.tcl \
+	PSCH_GRT_SETUP_ITERATIONS=150
+
 route: cts
-	$(STAGE) --stage route --after cts --result $(FLOW_RESULTS)/5_route.odb -- \
-		$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(STAGE) --stage route --after cts --result $(FLOW_RESULTS)/5_route.odb \
+		--settings "$(ROUTE_SETTINGS)" --inputs flow/grt.tcl -- \
+		$(ORFS) $(ROUTE_SETTINGS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final: route
 	$(STAGE) --stage final --after route --result $(FLOW_RESULTS)/6_final.gds \
 		--inputs flow/final.tcl -- \
 		$(ORFS) do-finish do-gds
+
+# TIMING ECO ON THE ROUTED DATABASE
+# flow/eco.tcl repairs the routed run's last setup and hold misses with sign-off's own parasitics and routes
+# the nets it touched; the flow's fill, final and GDS steps then run on the result, in a variant of its own.
+ECO_VARIANT  = eco
+ECO_RESULTS  = $(FLOW_WORK)/results/asap7/psch/$(ECO_VARIANT)
+ECO_INPUT    = build/signoff/eco-input
+ECO_SETTINGS = PSCH_ECO_SETUP_ITERATIONS=100 PSCH_ECO_SETUP_MARGIN=0 PSCH_ECO_HOLD_MARGIN=5
+ORFS_ECO     = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS))
+
+.PHONY: eco eco-steps
+
+eco: final
+	$(STAGE) --stage eco --after final --result $(ECO_RESULTS)/6_final.gds \
+		--settings "$(ECO_SETTINGS)" --inputs flow/eco.tcl -- \
+		$(MAKE) --no-print-directory eco-steps
+
+eco-steps:
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --only parasitics --out $(ECO_INPUT)
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/scan_chains.txt $(ECO_RESULTS)/
+	$(ORFS_ECO) $(ECO_SETTINGS) PSCH_ECO_SPEF_DIR=$(CURDIR)/$(ECO_INPUT)/parasitics \
+		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco run
+	$(ORFS_ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # PHYSICAL FLOW CHECKS AND VIEWS
 FLOW_SETTINGS = MAX_ROUTING_LAYER MACRO_ROWS_HALO_X
@@ -139,11 +169,16 @@ scan-sim:
 # FULL SIGN-OFF
 # Every level from the committed files to GDS, the sign-off command on both workloads, and the project's own checks
 # on the final database. Each step runs even when an earlier one fails; the target fails when any of them did.
-FINAL_DB = $(FLOW_RESULTS)/6_final.odb
+# The judged layout is FINAL_VARIANT's: base, or eco once the timing ECO has run. signoff/psch.base.toml names the
+# same variant by default.
+FINAL_VARIANT ?= base
+FINAL_RESULTS  = $(FLOW_WORK)/results/asap7/psch/$(FINAL_VARIANT)
+FINAL_DB       = $(FINAL_RESULTS)/6_final.odb
+FINAL_STAGE    = $(if $(filter eco,$(FINAL_VARIANT)),eco,final)
 
 .PHONY: signoff signoff-command signoff-shift signoff-scripts
 
-signoff: final
+signoff: $(FINAL_STAGE)
 	status=0; \
 	$(MAKE) signoff-command || status=1; \
 	$(MAKE) signoff-shift || status=1; \
@@ -151,10 +186,10 @@ signoff: final
 	exit $$status
 
 signoff-command:
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/psch
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FINAL_VARIANT) --out build/signoff/psch
 
 signoff-shift:
-	signoff run signoff/psch_shift.toml --only power,ir --out build/signoff/psch-shift
+	signoff run signoff/psch_shift.toml -D variant=$(FINAL_VARIANT) --only power,ir --out build/signoff/psch-shift
 
 signoff-scripts:
 	status=0; \
@@ -181,5 +216,5 @@ group-skew:
 HANDOFF_OUT     ?= build/handoff
 HANDOFF_SIGNOFF ?= build/signoff/psch
 
-handoff: final
-	scripts/handoff.sh --results $(FLOW_RESULTS) --stage 6_final --out $(HANDOFF_OUT) --signoff $(HANDOFF_SIGNOFF)
+handoff: $(FINAL_STAGE)
+	scripts/handoff.sh --results $(FINAL_RESULTS) --stage 6_final --out $(HANDOFF_OUT) --signoff $(HANDOFF_SIGNOFF)

@@ -1,10 +1,15 @@
 include = "signoff/psch.limits.toml"
 design = "design.json"
 
+# The flow variant whose layout is judged: base, or eco once the routed database has had its timing ECO.
+# The synthesised netlist is the base run's in either case.
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow/results/asap7/psch/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/psch/base/6_final.odb"
-gds = "build/flow/results/asap7/psch/base/6_final.gds"
+odb = "build/flow/results/asap7/psch/$variant/6_final.odb"
+gds = "build/flow/results/asap7/psch/$variant/6_final.gds"
 
 # MACROS
 # Our models replace the word on a write, where the kit's ORs it into the array.
