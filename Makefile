@@ -76,7 +76,8 @@ final: route
 ECO_VARIANT  = eco
 ECO_RESULTS  = $(FLOW_WORK)/results/asap7/psch/$(ECO_VARIANT)
 ECO_INPUT    = build/signoff/eco-input
-ECO_SETTINGS = PSCH_ECO_SETUP_ITERATIONS=100 PSCH_ECO_SETUP_MARGIN=0 PSCH_ECO_HOLD_MARGIN=5
+# Setup is repaired to a 5 ps margin: the repaired nets carry wire-load estimates until sign-off extracts them.
+ECO_SETTINGS = PSCH_ECO_SETUP_ITERATIONS=100 PSCH_ECO_SETUP_MARGIN=5 PSCH_ECO_HOLD_MARGIN=5
 ORFS_ECO     = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS))
 
 .PHONY: eco eco-steps
@@ -87,7 +88,9 @@ eco: final
 		$(MAKE) --no-print-directory eco-steps
 
 eco-steps:
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --only parasitics --out $(ECO_INPUT)
+	# The ECO needs the extraction alone; the check's verdict, open rows included, is the full run's to judge.
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --only parasitics --out $(ECO_INPUT) || \
+		{ test -s $(ECO_INPUT)/parasitics/SS.spef && test -s $(ECO_INPUT)/parasitics/FF.spef; }
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/scan_chains.txt $(ECO_RESULTS)/

@@ -43,10 +43,58 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# SHIFT CLOCK ROOT
+# The test clock port drove the shift-clock ring registers and gates, 100 um away, on one wire, since the
+# tree builder leaves test_clk alone: 101.6 ps of slew at TT in shift mode and no tree between port and
+# registers (run t6). One buffer beside the port and one beside the sinks make that tree.
+proc psch_eco_buffer {block master name x y from_net} {
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $from_net
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+set port [$block findBTerm test_clk]
+set port_net [$port getNet]
+set sinks [$port_net getITerms]
+set sum_x 0
+set sum_y 0
+foreach iterm $sinks {
+  set box [[$iterm getInst] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+set sink_x [expr {$sum_x / [llength $sinks]}]
+set sink_y [expr {$sum_y / [llength $sinks]}]
+set pin_box [[lindex [$port getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set port_x [expr {max([$core xMin], min([$core xMax] - 2000, [$pin_box xMin]))}]
+set port_y [expr {max([$core yMin], min([$core yMax] - 2000, [$pin_box yMin]))}]
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+foreach iterm $sinks {
+  $iterm disconnect
+}
+set trunk [psch_eco_buffer $block $buffer_master psch_test_clk_port $port_x $port_y $port_net]
+set leaf [psch_eco_buffer $block $buffer_master psch_test_clk_leaf $sink_x $sink_y $trunk]
+foreach iterm $sinks {
+  $iterm connect $leaf
+}
+global_connect
+puts "psch eco: test_clk buffered at [expr {$port_x / 1000.0}] [expr {$port_y / 1000.0}] and\
+  [expr {$sink_x / 1000.0}] [expr {$sink_y / 1000.0}] um for [llength $sinks] sinks"
+
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
+# Slew and capacitance first: the routed run of t6 left 26 input pins above the 320 ps slew limit.
+repair_design_helper
 log_cmd repair_timing -setup -setup_margin $::env(PSCH_ECO_SETUP_MARGIN) -repair_tns 100 \
   -max_iterations $::env(PSCH_ECO_SETUP_ITERATIONS) -verbose
 log_cmd repair_timing -hold -hold_margin $::env(PSCH_ECO_HOLD_MARGIN) -verbose
@@ -93,7 +141,7 @@ foreach net [dict values $nets] {
 puts "psch eco: [dict size $nets] nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-estimate_parasitics -global_routing
+# Sign-off's parasitics, with wire-load estimates on the nets that the repair changed.
 psch_eco_slack repaired
 
 # The router's settings are the flow's own (its detailed routing step).
@@ -106,11 +154,48 @@ append_env_var droute_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var droute_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var droute_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var droute_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-log_cmd detailed_route {*}$droute_args
+# On a routed block the router can stop with DRT-1231 (a pin without an access point) on a net that the repair
+# did not touch. The wires of each such pin's net then go too, and the router runs again, four times at most.
+proc psch_eco_route {droute_args} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    # with_output_to_variable runs its body in its own scope: the arguments go through a global.
+    set ::psch_droute_args $droute_args
+    set message [with_output_to_variable output { detailed_route {*}$::psch_droute_args }]
+    puts $output
+    if {![string match {*\[ERROR*} $output]} {
+      # Anything else that stopped the router shows as unrouted nets in the check below.
+      if {$message ne ""} {
+        puts "psch eco: detailed_route returned: $message"
+      }
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if {[llength $pins] == 0} {
+      error "eco: detailed routing failed: $message"
+    }
+    foreach {line pin} $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco: no instance for pin $pin"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      puts "psch eco: DRT-1231 at $pin, routing [$net getName] again (attempt $attempt)"
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+  error "eco: detailed routing failed after four attempts"
+}
+
+psch_eco_route $droute_args
 # Rerouted nets can break the antenna rules again: repair and route, three rounds at most.
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
-  log_cmd detailed_route {*}$droute_args
+  psch_eco_route $droute_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {
