@@ -16,6 +16,7 @@ SEQUENTIAL_MODELS = [
     BENCH / "SDFHx1_ASAP7_75t_L.v",
     BENCH / "DFFHQNx1_ASAP7_75t_L.v",
     ROOT / "tests/fourstate/ICGx1_ASAP7_75t_L.v",
+    BENCH / "ICGx4_ASAP7_75t_L.v",
 ]
 MACRO_MODELS = [ROOT / "tb/models/fakeram_256x64.v", ROOT / "tb/models/fakeram7_256x32.v"]
 OUTPUT_PINS = {"Y", "QN", "L", "H", "GCLK", "CON", "SN", "rd_out"}
