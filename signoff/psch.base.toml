@@ -21,6 +21,18 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]
 
+# UNREAD INPUTS
+# The interface leaves these bits of the notification and RTT words unused (Interface, Data formats).
+[[allow]]
+what = "unread_input"
+names = ["cn_data[12]", "cn_data[13]", "cn_data[14]", "cn_data[15]", "cn_data[16]", "cn_data[17]",
+         "cn_data[18]", "cn_data[19]", "cn_data[20]", "cn_data[21]", "cn_data[22]", "cn_data[23]",
+         "cn_data[24]", "cn_data[25]", "cn_data[26]", "cn_data[27]", "cn_data[28]", "cn_data[29]",
+         "cn_data[30]", "cn_data[31]", "rtt_data[34]", "rtt_data[35]", "rtt_data[36]", "rtt_data[37]",
+         "rtt_data[38]", "rtt_data[39]", "rtt_data[40]", "rtt_data[41]", "rtt_data[42]", "rtt_data[43]",
+         "rtt_data[44]", "rtt_data[45]", "rtt_data[46]", "rtt_data[47]"]
+reason = "cn_data[31:12] and rtt_data[47:34] are ignored fields of the input words"
+
 # MODES
 [[mode]]
 name = "func"
