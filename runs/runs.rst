@@ -2,7 +2,7 @@ Runs
 ====
 
 Each run of the flow that decided something, with the stage it reached. Slack is at the slow corner in ``func``,
-from the flow's own report (ideal clocks before the tree). Area is the placed standard cells and macros.
+from the flow's own report (ideal clocks before the tree), or from ``signoff run`` where marked. Area is the placed standard cells and macros.
 
 .. list-table::
    :header-rows: 1
@@ -67,3 +67,13 @@ from the flow's own report (ideal clocks before the tree). Area is the placed st
      - not routed
      - 11,257
      - ``t5_macro_clock_taps.rst``
+   * - t6
+     - 4538c7b
+     - GDS, full sign-off run
+     - -16.5 at sign-off (-17.7 flow)
+     - -114.9
+     - +1.3 ps worst (shift, FF); 170 hold buffers at global route
+     - 0 on every layer
+     - 0 (router); 0 in the deck's 49 windows
+     - 11,556
+     - ``t6_first_route.rst``

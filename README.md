@@ -6,28 +6,31 @@ releases transmit grants from a 512-slot timer wheel so that no flow is granted 
 flat ASAP7 block at 800 MHz with ten SRAM macros, and it carries the NIC's 544-bit transmit payload bus across from
 west to east through two flop stages.
 
-![Global placement of the trial netlist](runs/trial_placement.png)
+![Routed layout of run t6](runs/t6_routed.png)
 
-The block is **not signed off**. The netlist is placed, the clock trees are built to the group plan with the SRAM
-clocks on the register tree, and the design is globally routed with no overflow. Detailed routing, GDS and the full
-sign-off run are still to come. Figures below come from the runs in `runs/`, each on the commit that its record names; the bench figures come
-from commit 6db8dc5.
+The block is **not signed off**. It is placed, clock-tree built, routed with no router violation and streamed to
+GDS (run t6), and `signoff run` has judged that routed database in full: SIGNOFF OPEN, 24 checks passed. Setup misses by 16.5 ps at SS on 14
+endpoints, 26 pins break the slew limit, the test clock has no tree, and the final netlist's registers are not all
+matched to the RTL; `signoff/pending` lists each with its figure. Figures below come from the runs in `runs/`, each
+on the commit that its record names; the bench figures come from commit 6db8dc5.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock | 800 MHz at SS, 0.63 V, 100 C | worst slack -52.7 ps in `func` at global placement, ideal clocks (goal for this stage: -62 ps or better) | `runs/t3_trial_placement.rst` |
-| size | about 50,000 placed instances | 50,105 placed (43,150 after synthesis), `LANES` = 4 | `runs/t3_trial_placement.rst` |
-| floorplan | 2:1 at 50% starting utilization | 216 x 108 um, 49.6% with scan flops and taps | `runs/t3_trial_placement.rst` |
+| core clock | 800 MHz at SS, 0.63 V, 100 C | setup -16.5 ps at SS in `func`, `capture` and `bist` (14 endpoints, -114.9 ps in all); +304 ps at TT, +436 ps at FF | `runs/t6_first_route.rst` |
+| hold, all modes | met at SS, TT and FF | +1.3 ps worst (`shift` at FF) | `runs/t6_first_route.rst` |
+| size | about 50,000 placed instances | 50,582 placed (43,140 after synthesis), `LANES` = 4 | `runs/t6_first_route.rst` |
+| floorplan | 2:1 at 50% starting utilization | 216 x 108 um, 49.6% at the floorplan, 52.7% routed | `runs/t6_first_route.rst` |
 | events per lane | at least 0.49 a cycle | 0.50 (2.0 a cycle over four lanes) | bench `test=workload` |
 | grants | at least 0.49 a cycle | 0.495 | bench `test=workload` |
-| scan | 16 chains within 5% | 347 to 348 flops, 0.3% | `runs/t3_trial_placement.rst` |
+| scan | 16 chains within 5%, flushed bit for bit | 347 to 348 flops, 0.3%; `make scan-sim` passes on the routed database | `runs/t6_first_route.rst` |
 | mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | `signoff run --only mutants` |
-| SLVT share | at most 32% of cells | 8.4% at global placement (`make vt-share`) | `runs/t3_trial_placement.rst` |
-| setup and hold, all modes | closed at SS and FF | not run yet; +0.6 ps setup after the tree (placement parasitics), -19.2 ps in `func` during repair at global route | `runs/t5_macro_clock_taps.rst` |
-| group trees | under 30 ps apart at SS | 12.4 ps after the tree, placement parasitics (`scripts/group_skew.py`) | `runs/t5_macro_clock_taps.rst` |
-| routing | no overflow before detailed routing | 0 on every layer at global route | `runs/t5_macro_clock_taps.rst` |
+| SLVT share | at most 32% of cells | 9.3% of 50,568 cells on the routed database (`make vt-share`) | `runs/t6_first_route.rst` |
+| group trees | under 30 ps apart at SS | 21.1 ps on the routed database, sign-off's parasitics (`make group-skew`) | `runs/t6_first_route.rst` |
+| port registers | within 62.5 ps of their clock's mean | 61.2 ps worst | `runs/t6_first_route.rst` |
+| routing | no overflow before detailed routing | 0 on every layer at global route; 0 router violations, 0 DRC in the deck's windows | `runs/t6_first_route.rst` |
 | coverage | 90% of lines and branches | 99.3% and 99.4% | `signoff run --only coverage` |
-| static IR drop | within 3% per rail at 1.25 times power | not run yet | |
+| power, functional workload | reported | 33.8 mW (11.8 mW in the SRAMs) | `runs/t6_first_route.rst` |
+| static IR drop | within 3% per rail at 1.25 times power (2.4% at power) | 1.94% | `runs/t6_first_route.rst` |
 
 ## Layout of the repository
 
@@ -57,8 +60,9 @@ is the project's sign-off. Python packages are listed in `requirements.txt`.
 | `make ci` | the checks of every landing: model self-tests, four-state reset simulation, bench with mutants, flow through global placement, early sign-off of the placed database, floorplan and scan targets, SLVT share. `.ci/run` calls it |
 | `make place` | synthesis, floorplan, power grid, scan insertion and global placement under `build/flow/` |
 | `make bench` | `signoff run signoff/psch.toml --only lock,design,bench,mutants,coverage` |
-| `make route`, `make final` | clock trees, routing, fill and GDS |
-| `make signoff` | every stage from the committed files to GDS, `signoff run` on `signoff/psch.toml` and the shift workload (`signoff/psch_shift.toml`, power and IR), then the scan flush, four-state, SLVT share, floorplan and group skew scripts on the final database |
+| `make route`, `make final` | clock trees, global route with a bounded timing repair (`flow/grt.tcl`), detailed routing, fill and GDS |
+| `make eco` | the timing ECO on the routed database (`flow/eco.tcl`): setup and hold with sign-off's own parasitics, slew, the test clock's buffers, then fill, final and GDS in the flow variant `eco` |
+| `make signoff` | every stage from the committed files to GDS (`FINAL_VARIANT=eco` takes the ECO's layout), `signoff run` on `signoff/psch.toml` and the shift workload (`signoff/psch_shift.toml`, power and IR), then the scan flush, four-state, SLVT share, floorplan and group skew scripts on the final database |
 | `make group-skew` | mean clock arrival of the four group trees at SS, at most 30 ps apart |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC under `build/handoff/` |
 | `make four-state` | Icarus four-state simulation: no control output unknown after reset |
@@ -71,17 +75,16 @@ Stages rerun when the content of their inputs changes, so `build/` may be kept b
 ## Status
 
 RTL freeze: commit b81be0e, the last that changed `rtl/`. Later RTL changes need a reason from a report, a review or
-a failing test. The one candidate is the lanes' `write_word` path from the register file's `rtt_high`, which misses
-by 19 ps at global route (run t5); a local copy of the parameters in each lane is the planned change if routing
-does not close it.
+a failing test. Two candidates now have one: the register names of arrays whose index does not start at 0, which
+keep `signoff run`'s RTL match from pairing registers (run t6), and a local copy of the parameters in each lane for
+the `write_word` path, if the timing ECO does not close it.
 
-Closed for this stage: the RTL at full size with its testbench, mutants, coverage and four-state reset simulation;
-the constraints of all four modes, held to the specification's limits by `signoff run --early` on the placed
-database; the floorplan, scan chains and SLVT share at placement; the scan shift simulation on the placed and
-clock-tree databases; the clock trees to the group plan, with the SRAM clocks within 23 ps of their group mean and
-the group means 12.4 ps apart (run t5).
+Closed: the RTL with its testbench, mutants, coverage and four-state reset simulation; the constraints of all four
+modes; the floorplan, scan chains and SLVT share; the routed layout with no router violation, no antenna violation
+and no DRC marker in the deck's windows; LVS, equivalence of the final and synthesised netlists, crossings,
+gate-level simulation of every bench run on both netlists, power and static IR drop on the functional workload
+(run t6).
 
-Open: detailed routing, fill and GDS, the final netlist and every check that needs it (timing in all modes, power
-and IR for both workloads, DRC, LVS, gate simulation on the final netlist), the scan flush and group skew on the
-final database, and the hand-off views, whose scripts exist but have not run on a final database. Each stands in
-`signoff/pending` with its figure.
+Open, each in `signoff/pending` with its figure: setup at SS and the slew limit (the timing ECO stage is their cure),
+the test clock's tree, the RTL match of the final netlist, the shift workload's power and IR, and the scan flush,
+group skew and hand-off views on the final database.
