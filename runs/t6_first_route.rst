@@ -90,6 +90,13 @@ A first ECO on this database (margin 0, without the ``test_clk`` buffers) read +
 and a pin swap, and was stopped in its detailed routing once the margin was raised to 5 ps and the ``test_clk``
 buffers were added.
 
+Shift workload
+--------------
+
+``signoff run signoff/psch_shift.toml -D variant=base --only power,ir``: the first attempt stopped at once, since
+the workload must name the bench run in full (``test=shift,seed=8``, not ``test=shift``). Then power 6.36 mW over
+the 10 us of shift (1.30 mW in the SRAMs, 0.72 mW of clock), static drop 0.25%; both checks pass.
+
 Project scripts on the routed database
 --------------------------------------
 

@@ -5,6 +5,6 @@ name = "psch-shift"
 # The bench's shift run loads random data through all 16 chains for 4,000 test_clk cycles.
 [power]
 mode = "shift"
-workload = "test=shift"
+workload = "test=shift,seed=8"
 from_ns = "shift_start_ns"
 to_ns = "shift_end_ns"

@@ -30,7 +30,8 @@ on the commit that its record names; the bench figures come from commit 6db8dc5.
 | routing | no overflow before detailed routing | 0 on every layer at global route; 0 router violations, 0 DRC in the deck's windows | `runs/t6_first_route.rst` |
 | coverage | 90% of lines and branches | 99.3% and 99.4% | `signoff run --only coverage` |
 | power, functional workload | reported | 33.8 mW (11.8 mW in the SRAMs) | `runs/t6_first_route.rst` |
-| static IR drop | within 3% per rail at 1.25 times power (2.4% at power) | 1.94% | `runs/t6_first_route.rst` |
+| power, shift workload | reported | 6.36 mW over 10 us of shift (`signoff/psch_shift.toml`) | `runs/t6_first_route.rst` |
+| static IR drop | within 3% per rail at 1.25 times power (2.4% at power) | 1.94% functional, 0.25% shift | `runs/t6_first_route.rst` |
 
 ## Layout of the repository
 
@@ -82,9 +83,9 @@ the `write_word` path, if the timing ECO does not close it.
 Closed: the RTL with its testbench, mutants, coverage and four-state reset simulation; the constraints of all four
 modes; the floorplan, scan chains and SLVT share; the routed layout with no router violation, no antenna violation
 and no DRC marker in the deck's windows; LVS, equivalence of the final and synthesised netlists, crossings,
-gate-level simulation of every bench run on both netlists, power and static IR drop on the functional workload
-(run t6).
+gate-level simulation of every bench run on both netlists, power and static IR drop on the functional and the shift
+workloads, the scan flush, group skew and SLVT share on the routed database, and the hand-off views (run t6).
 
 Open, each in `signoff/pending` with its figure: setup at SS and the slew limit (the timing ECO stage is their cure),
-the test clock's tree, the RTL match of the final netlist, the shift workload's power and IR, and the scan flush,
-group skew and hand-off views on the final database.
+the test clock's tree, and the RTL match of the final netlist. The timing ECO stage has not yet produced a layout
+that sign-off has judged.
