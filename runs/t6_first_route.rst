@@ -86,9 +86,40 @@ What each miss called for:
   on both netlists, but that is simulation, not the proof that the check asks for. The cure is in synthesis or in
   the RTL's array bounds, and needs the flow to run again from synthesis: left open.
 
-A first ECO on this database (margin 0, without the ``test_clk`` buffers) read +0.6 ps of setup after two Vt swaps
-and a pin swap, and was stopped in its detailed routing once the margin was raised to 5 ps and the ``test_clk``
-buffers were added.
+Timing ECO on this database
+---------------------------
+
+``make eco NUM_CORES=8``, each attempt from the routed database of this run and sign-off's SPEF (SS and FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - settings
+     - ECO's own timer after repair (SPEF, wire-load estimates on changed nets)
+     - outcome
+   * - 1
+     - setup margin 0, no ``test_clk`` buffers
+     - setup +0.6 ps after two Vt swaps and a pin swap; repair_design buffered the one net over the slew limit
+     - stopped by hand in detailed routing, to raise the margin and add the ``test_clk`` buffers
+   * - 2
+     - setup margin 5 ps, ``test_clk`` buffers
+     - setup +6.6 ps, hold +5.9 ps; 7 new or resized cells, 18 nets to route again
+     - detailed routing stopped after 35 min with ``[ERROR DRT-1231] Pin
+       u_reg_front.front_wdata\[17\]$_DFFE_PP_/SE does not have access point``, on a scan-enable net that the
+       ECO did not touch
+   * - 3
+     - as 2, with a retry that routes the failing pin's net again
+     - as 2
+     - the retry's Tcl ran the router in the wrong scope and left the nets unrouted (``eco: the design has
+       unrouted nets``); fixed in the script
+   * - 4
+     - as 3
+     - as 2
+     - DRT-1231 again on the same pin after 35 min; the retry removed ``net11231``'s wires and routed again; see below
+
+The ECO's layout has not been judged by sign-off, so the figures above stay the ECO's own and the misses stay
+open.
 
 Shift workload
 --------------
