@@ -116,10 +116,15 @@ Timing ECO on this database
    * - 4
      - as 3
      - as 2
-     - DRT-1231 again on the same pin after 35 min; the retry removed ``net11231``'s wires and routed again; see below
+     - DRT-1231 again on the same pin after 35 min; the retry removed ``net11231``'s wires and routed again. That
+       pass ended with 35 violations that its last iterations did not lower (``eco_route_drc.rpt``: 33 metal
+       spacing, 2 shorts, nearly all between the clock trees' root nets, which carry a double-spacing rule, and
+       VSS, e.g. ``clknet_0_gen_group_mux[3].u_group_mux.clock`` against ``VSS``). Antennas: none. Fill and the
+       final step were still running when the session ended.
 
 The ECO's layout has not been judged by sign-off, so the figures above stay the ECO's own and the misses stay
-open.
+open. The root nets' spacing violations appeared only in the ECO's routing, where the base run's full detailed
+route left none; why the incremental route breaks them is not yet known.
 
 Shift workload
 --------------

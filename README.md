@@ -87,5 +87,5 @@ gate-level simulation of every bench run on both netlists, power and static IR d
 workloads, the scan flush, group skew and SLVT share on the routed database, and the hand-off views (run t6).
 
 Open, each in `signoff/pending` with its figure: setup at SS and the slew limit (the timing ECO stage is their cure),
-the test clock's tree, and the RTL match of the final netlist. The timing ECO stage has not yet produced a layout
-that sign-off has judged.
+the test clock's tree, and the RTL match of the final netlist. The timing ECO stage reads +6.6 ps of setup in its own timer,
+but its incremental route left 35 violations on the clock root nets, and sign-off has not judged its layout.
