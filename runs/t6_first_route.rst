@@ -120,7 +120,7 @@ Timing ECO on this database
        pass ended with 35 violations that its last iterations did not lower (``eco_route_drc.rpt``: 33 metal
        spacing, 2 shorts, nearly all between the clock trees' root nets, which carry a double-spacing rule, and
        VSS, e.g. ``clknet_0_gen_group_mux[3].u_group_mux.clock`` against ``VSS``). Antennas: none. Fill and the
-       final step were still running when the session ended.
+       final step had not finished when this record was written.
 
 The ECO's layout has not been judged by sign-off, so the figures above stay the ECO's own and the misses stay
 open. The root nets' spacing violations appeared only in the ECO's routing, where the base run's full detailed
