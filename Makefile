@@ -35,7 +35,7 @@ DFT_SCRIPTS   = $(wildcard flow/dft)
 synth:
 	$(STAGE) --stage synth --result $(FLOW_RESULTS)/1_synth.odb \
 		--settings "$(DONT_USE_CELLS) $(TOOL_VERSIONS)" \
-		--inputs flow/config.mk $(dir $(RTL_FILELIST)) $(SDC_FILE) -- \
+		--inputs flow/config.mk flow/synth_memories.tcl $(dir $(RTL_FILELIST)) $(SDC_FILE) -- \
 		$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
 # flow/floorplan.py sizes the die from the synthesized cells before the stage, whose key covers it.
@@ -57,8 +57,9 @@ cts: place
 		$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts
 
 # Timing repair at global route runs in flow/grt.tcl with a bound on its setup iterations.
+# Global-route parasitics read about 7 ps worse than the routed block's (run t6): a 5 ps margin.
 ROUTE_SETTINGS = SKIP_INCREMENTAL_REPAIR=1 POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/grt.tcl \
-	PSCH_GRT_SETUP_ITERATIONS=150
+	PSCH_GRT_SETUP_ITERATIONS=150 PSCH_GRT_SETUP_MARGIN=5
 
 route: cts
 	$(STAGE) --stage route --after cts --result $(FLOW_RESULTS)/5_route.odb \

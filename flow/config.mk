@@ -40,8 +40,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # SYNTHESIS
 # The stock adder map and ABC's generic pass give slow arithmetic at 800 MHz.
+# -nofsm keeps each state register as the RTL encodes it: the recoded state machines of run t6
+# (u_regs.state 3 to 5 bits, u_wheel.request_state 3 to 6) had no partner in sign-off's RTL match.
+# flow/synth_memories.tcl maps the RTL's arrays to registers that keep their words' indices.
 export ADDER_MAP_FILE         :=
-export SYNTH_ARGS              = -noabc
+export SYNTH_ARGS              = -noabc -nofsm
+export SYNTH_CANONICALIZE_TCL  = $(FLOW_DIR)/synth_memories.tcl
 export ABC_CLOCK_PERIOD_IN_PS  = 1250
 
 # LAYOUT

@@ -143,8 +143,60 @@ foreach gate $::psch_macro_gates {
     [expr {([psch_arrival $macro/clk] - [dict get $means $root]) * 1e12}]]
 }
 
+# SHIFT CLOCK ROOT
+# The tree builder leaves test_clk alone, so in run t6 the port drove the shift-clock ring registers and the
+# four group clock gates, 100 um away, on one wire: 101.6 ps of clock slew at TT in shift mode (limit 60) and no
+# buffer between port and logic. One buffer beside the port and one at the sinks' centre make its tree.
+proc psch_test_clk_buffer {block master name x y from_net} {
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $from_net
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+set port [$block findBTerm test_clk]
+set port_net [$port getNet]
+set sinks [$port_net getITerms]
+if {[llength $sinks] == 0} {
+  error "cts: test_clk drives no instance"
+}
+set sum_x 0
+set sum_y 0
+foreach iterm $sinks {
+  lassign [psch_centre [$iterm getInst]] x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set sink_x [expr {round($sum_x / [llength $sinks] - [$buffer_master getWidth] / 2)}]
+set sink_y [expr {round($sum_y / [llength $sinks] - [$buffer_master getHeight] / 2)}]
+set pin_box [[lindex [$port getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+set port_x [expr {max([$core xMin], min([$core xMax] - $margin, [$pin_box xMin]))}]
+set port_y [expr {max([$core yMin], min([$core yMax] - $margin, [$pin_box yMin]))}]
+foreach iterm $sinks {
+  $iterm disconnect
+}
+set trunk [psch_test_clk_buffer $block $buffer_master psch_test_clk_port $port_x $port_y $port_net]
+set leaf [psch_test_clk_buffer $block $buffer_master psch_test_clk_leaf $sink_x $sink_y $trunk]
+foreach iterm $sinks {
+  $iterm connect $leaf
+}
+puts [format "cts: test_clk buffered at %.2f %.2f and %.2f %.2f um for %d sinks" \
+  [expr {$port_x / 1000.0}] [expr {$port_y / 1000.0}] [expr {$sink_x / 1000.0}] [expr {$sink_y / 1000.0}] \
+  [llength $sinks]]
+estimate_parasitics -placement
+
 # TIMING REPAIR
-repair_timing_helper
+# Setup is repaired to a margin over the placement estimates: from +0.6 ps here, run t6 read -57 ps at the
+# start of global route and -16.5 ps at sign-off, and the repair at global route is slow.
+log_cmd repair_timing -setup_margin $::env(PSCH_CTS_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -repair_tns 100 -max_iterations $::env(PSCH_CTS_SETUP_ITERATIONS) -verbose
 if {[catch {detailed_placement} message]} {
   save_progress 4_1_error
   error "detailed placement after timing repair failed: $message"

@@ -43,52 +43,6 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# SHIFT CLOCK ROOT
-# The test clock port drove the shift-clock ring registers and gates, 100 um away, on one wire, since the
-# tree builder leaves test_clk alone: 101.6 ps of slew at TT in shift mode and no tree between port and
-# registers (run t6). One buffer beside the port and one beside the sinks make that tree.
-proc psch_eco_buffer {block master name x y from_net} {
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block ${name}_out]
-  $net setSigType CLOCK
-  [$inst findITerm A] connect $from_net
-  [$inst findITerm Y] connect $net
-  return $net
-}
-
-set port [$block findBTerm test_clk]
-set port_net [$port getNet]
-set sinks [$port_net getITerms]
-set sum_x 0
-set sum_y 0
-foreach iterm $sinks {
-  set box [[$iterm getInst] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set sum_x [expr {$sum_x + $x}]
-  set sum_y [expr {$sum_y + $y}]
-}
-set sink_x [expr {$sum_x / [llength $sinks]}]
-set sink_y [expr {$sum_y / [llength $sinks]}]
-set pin_box [[lindex [$port getBPins] 0] getBBox]
-set core [$block getCoreArea]
-set port_x [expr {max([$core xMin], min([$core xMax] - 2000, [$pin_box xMin]))}]
-set port_y [expr {max([$core yMin], min([$core yMax] - 2000, [$pin_box yMin]))}]
-set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-foreach iterm $sinks {
-  $iterm disconnect
-}
-set trunk [psch_eco_buffer $block $buffer_master psch_test_clk_port $port_x $port_y $port_net]
-set leaf [psch_eco_buffer $block $buffer_master psch_test_clk_leaf $sink_x $sink_y $trunk]
-foreach iterm $sinks {
-  $iterm connect $leaf
-}
-global_connect
-puts "psch eco: test_clk buffered at [expr {$port_x / 1000.0}] [expr {$port_y / 1000.0}] and\
-  [expr {$sink_x / 1000.0}] [expr {$sink_y / 1000.0}] um for [llength $sinks] sinks"
-
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -98,6 +52,7 @@ repair_design_helper
 log_cmd repair_timing -setup -setup_margin $::env(PSCH_ECO_SETUP_MARGIN) -repair_tns 100 \
   -max_iterations $::env(PSCH_ECO_SETUP_ITERATIONS) -verbose
 log_cmd repair_timing -hold -hold_margin $::env(PSCH_ECO_HOLD_MARGIN) -verbose
+global_connect
 
 # Only new and resized cells move in legalisation.
 set changed {}
@@ -189,6 +144,21 @@ proc psch_eco_route {droute_args} {
     }
   }
   error "eco: detailed routing failed after four attempts"
+}
+
+# The clock root nets carry the tree builder's double-spacing rule. In the incremental route of run t6's ECO
+# the router flagged 33 spacing violations between those nets' existing wires and the rails at cell pins,
+# which the full route had left clean, and could not mend them. With PSCH_ECO_CLEAR_NDR = 1 the rule is
+# taken off before routing: the wires stay as routed, and new ones keep the kit's own spacing.
+if {[env_var_equals PSCH_ECO_CLEAR_NDR 1]} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  puts "psch eco: non-default rule taken off $cleared nets"
 }
 
 psch_eco_route $droute_args

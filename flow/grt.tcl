@@ -33,7 +33,7 @@ psch_grt_legalise repair_design
 psch_grt_slack repair_design
 
 # Setup: worst endpoints first, a fixed number of iterations.
-log_cmd repair_timing -setup -setup_margin 0 -repair_tns 100 \
+log_cmd repair_timing -setup -setup_margin $::env(PSCH_GRT_SETUP_MARGIN) -repair_tns 100 \
   -max_iterations $::psch_grt_setup_iterations -verbose
 psch_grt_legalise repair_setup
 psch_grt_slack repair_setup
