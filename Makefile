@@ -78,7 +78,9 @@ ECO_VARIANT  = eco
 ECO_RESULTS  = $(FLOW_WORK)/results/asap7/psch/$(ECO_VARIANT)
 ECO_INPUT    = build/signoff/eco-input
 # Setup is repaired to a 5 ps margin: the repaired nets carry wire-load estimates until sign-off extracts them.
-ECO_SETTINGS = PSCH_ECO_SETUP_ITERATIONS=100 PSCH_ECO_SETUP_MARGIN=5 PSCH_ECO_HOLD_MARGIN=5
+# The clock root nets' double-spacing rule comes off before the incremental route (flow/eco.tcl): with it, the
+# route of run t6's ECO kept 35 violations at those nets' pins; without it, none.
+ECO_SETTINGS = PSCH_ECO_SETUP_ITERATIONS=100 PSCH_ECO_SETUP_MARGIN=5 PSCH_ECO_HOLD_MARGIN=5 PSCH_ECO_CLEAR_NDR=1
 ORFS_ECO     = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS))
 
 .PHONY: eco eco-steps

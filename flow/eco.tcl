@@ -96,6 +96,24 @@ foreach net [dict values $nets] {
 puts "psch eco: [dict size $nets] nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
+# With PSCH_ECO_FULL_ROUTE = 1 every signal net loses its wires and the detailed router routes the whole
+# block again along the global routes: the time of a full detailed route, but none of the incremental
+# route's trouble with pins that lost their access points beside wires already there.
+if {[env_var_equals PSCH_ECO_FULL_ROUTE 1]} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "psch eco: wires of all $destroyed routed signal nets taken off for a full detailed route"
+}
+
 # Sign-off's parasitics, with wire-load estimates on the nets that the repair changed.
 psch_eco_slack repaired
 
@@ -149,7 +167,8 @@ proc psch_eco_route {droute_args} {
 # The clock root nets carry the tree builder's double-spacing rule. In the incremental route of run t6's ECO
 # the router flagged 33 spacing violations between those nets' existing wires and the rails at cell pins,
 # which the full route had left clean, and could not mend them. With PSCH_ECO_CLEAR_NDR = 1 the rule is
-# taken off before routing: the wires stay as routed, and new ones keep the kit's own spacing.
+# taken off before routing: the wires stay as routed, and new ones keep the kit's own spacing. So the same
+# ECO on run t6 (49 cells, 83 nets) routed with no violation.
 if {[env_var_equals PSCH_ECO_CLEAR_NDR 1]} {
   set cleared 0
   foreach net [$block getNets] {
