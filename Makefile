@@ -72,11 +72,12 @@ final: route
 		$(ORFS) do-finish do-gds
 
 # TIMING ECO ON THE ROUTED DATABASE
-# flow/eco.tcl repairs the routed run's last setup and hold misses with sign-off's own parasitics and routes
-# the nets it touched; the flow's fill, final and GDS steps then run on the result, in a variant of its own.
+# flow/eco.tcl repairs the routed run's last setup, hold and slew misses on the flow's own extraction of the
+# routed wires, adds repeaters to a long test_clk trunk, and routes the nets it touched; the flow's fill, final
+# and GDS steps then run on the result, in a variant of its own. It starts from the routed database, so it
+# runs beside the base variant's final step.
 ECO_VARIANT  = eco
 ECO_RESULTS  = $(FLOW_WORK)/results/asap7/psch/$(ECO_VARIANT)
-ECO_INPUT    = build/signoff/eco-input
 # Setup is repaired to a 5 ps margin: the repaired nets carry wire-load estimates until sign-off extracts them.
 # The clock root nets' double-spacing rule comes off before the incremental route (flow/eco.tcl): with it, the
 # route of run t6's ECO kept 35 violations at those nets' pins; without it, none.
@@ -85,20 +86,17 @@ ORFS_ECO     = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),
 
 .PHONY: eco eco-steps
 
-eco: final
-	$(STAGE) --stage eco --after final --result $(ECO_RESULTS)/6_final.gds \
+eco: route
+	$(STAGE) --stage eco --after route --result $(ECO_RESULTS)/6_final.gds \
 		--settings "$(ECO_SETTINGS)" --inputs flow/eco.tcl -- \
 		$(MAKE) --no-print-directory eco-steps
 
 eco-steps:
-	# The ECO needs the extraction alone; the check's verdict, open rows included, is the full run's to judge.
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --only parasitics --out $(ECO_INPUT) || \
-		{ test -s $(ECO_INPUT)/parasitics/SS.spef && test -s $(ECO_INPUT)/parasitics/FF.spef; }
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
-	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/scan_chains.txt $(ECO_RESULTS)/
-	$(ORFS_ECO) $(ECO_SETTINGS) PSCH_ECO_SPEF_DIR=$(CURDIR)/$(ECO_INPUT)/parasitics \
-		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco run
+	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/scan_chains.txt \
+		$(FLOW_RESULTS)/psch_floorplan.mk $(ECO_RESULTS)/
+	$(ORFS_ECO) $(ECO_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco run
 	$(ORFS_ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # PHYSICAL FLOW CHECKS AND VIEWS

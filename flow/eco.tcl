@@ -1,6 +1,6 @@
 # TIMING ECO ON THE ROUTED DATABASE
-# Mends the last setup and hold misses of the routed block with the parasitics that sign-off
-# extracted from it, one slow and one fast corner, and routes only the nets that the repair touched.
+# Mends the last setup, hold and slew misses of the routed block with parasitics extracted from its
+# wires, and routes only the nets that the repair touched.
 # Input: 5_2_route.odb and 5_1_grt.sdc of the routed run, copied into this variant's results.
 # Output: this variant's 5_2_route.odb, from which the flow's fill, final and GDS steps run as usual.
 # Run by 'make eco' through the flow's 'run' target, so the flow's variables are set.
@@ -15,12 +15,26 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-set spef_dir $::env(PSCH_ECO_SPEF_DIR)
-foreach {corner file} {slow SS.spef fast FF.spef} {
-  if {![file exists $spef_dir/$file]} {
-    error "eco: $spef_dir/$file not found; run sign-off's parasitics check first"
+# PARASITICS
+# Sign-off's SPEF when PSCH_ECO_SPEF_DIR names its folder (SS.spef and FF.spef); else the flow's own
+# extraction of the routed wires, as in its final report, which read 1.2 ps more setup violation than
+# sign-off on run t6. The one extraction serves both corners, as sign-off's does.
+if {[env_var_exists_and_non_empty PSCH_ECO_SPEF_DIR]} {
+  set spef_dir $::env(PSCH_ECO_SPEF_DIR)
+  foreach {corner file} {slow SS.spef fast FF.spef} {
+    if {![file exists $spef_dir/$file]} {
+      error "eco: $spef_dir/$file not found; run sign-off's parasitics check first"
+    }
+    log_cmd read_spef -corner $corner $spef_dir/$file
   }
-  log_cmd read_spef -corner $corner $spef_dir/$file
+} else {
+  define_process_corner -ext_model_index 0 X
+  log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/5_2_eco_input.spef
+  write_spef $spef
+  foreach corner {slow fast} {
+    log_cmd read_spef -corner $corner $spef
+  }
 }
 
 proc psch_eco_slack {tag} {
@@ -42,6 +56,42 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# SHIFT CLOCK TRUNK
+# The clock-tree stage puts one buffer beside the test_clk port and one at the centre of its sinks. Where
+# these lie more than 60 um apart (160 um in run t7, 257 ps of slew at the second buffer's input at TT on
+# placement estimates), repeaters at equal steps of at most 50 um drive the trunk.
+set port_buffer [$block findInst psch_test_clk_port]
+set leaf_buffer [$block findInst psch_test_clk_leaf]
+if {$port_buffer eq "NULL" || $leaf_buffer eq "NULL"} {
+  error "eco: the test_clk buffers of the clock-tree stage are missing"
+}
+lassign [$port_buffer getLocation] x0 y0
+lassign [$leaf_buffer getLocation] x1 y1
+set dbu [$block getDbUnitsPerMicron]
+set span [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+if {$span > 60} {
+  set steps [expr {int(ceil($span / 50.0))}]
+  set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set driven [[$port_buffer findITerm Y] getNet]
+  set leaf_input [$leaf_buffer findITerm A]
+  $leaf_input disconnect
+  for {set step 1} {$step < $steps} {incr step} {
+    set name psch_test_clk_repeater$step
+    set inst [odb::dbInst_create $block $repeater_master $name]
+    $inst setLocation [expr {round($x0 + ($x1 - $x0) * $step / double($steps))}] \
+      [expr {round($y0 + ($y1 - $y0) * $step / double($steps))}]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $driven
+    [$inst findITerm Y] connect $net
+    set driven $net
+  }
+  $leaf_input connect $driven
+  global_connect
+  puts [format "psch eco: %d repeaters on the %.1f um test_clk trunk" [expr {$steps - 1}] $span]
+}
 
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
