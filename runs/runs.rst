@@ -77,3 +77,13 @@ from the flow's own report (ideal clocks before the tree), or from ``signoff run
      - 0 (router); 0 in the deck's 49 windows
      - 11,556
      - ``t6_first_route.rst``
+   * - t7
+     - 2dc2223
+     - GDS, full sign-off run
+     - +4.0 at sign-off (+2.8 flow)
+     - 0
+     - +2.0 ps worst at sign-off; 1,852 hold buffers after the tree, 2,201 at global route
+     - 0 on every layer
+     - 0 (router); 0 in the deck's windows
+     - 11,629
+     - ``t7_signed_route.rst``
