@@ -57,10 +57,22 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+# Slew and capacitance first: the routed run of t6 left 26 input pins above the 320 ps slew limit.
+repair_design_helper
+log_cmd repair_timing -setup -setup_margin $::env(PSCH_ECO_SETUP_MARGIN) -repair_tns 100 \
+  -max_iterations $::env(PSCH_ECO_SETUP_ITERATIONS) -verbose
+log_cmd repair_timing -hold -hold_margin $::env(PSCH_ECO_HOLD_MARGIN) -verbose
+global_connect
+
 # SHIFT CLOCK TRUNK
 # The clock-tree stage puts one buffer beside the test_clk port and one at the centre of its sinks. Where
 # these lie more than 60 um apart (160 um in run t7, 257 ps of slew at the second buffer's input at TT on
-# placement estimates), repeaters at equal steps of at most 50 um drive the trunk.
+# placement estimates), repeaters at equal steps of at most 50 um drive the trunk. They go in after the timing
+# repair: inserted before it, on run t7, repair_timing crashed in OpenSTA (sta::RequiredVisitor).
 set port_buffer [$block findInst psch_test_clk_port]
 set leaf_buffer [$block findInst psch_test_clk_leaf]
 if {$port_buffer eq "NULL" || $leaf_buffer eq "NULL"} {
@@ -92,17 +104,6 @@ if {$span > 60} {
   global_connect
   puts [format "psch eco: %d repeaters on the %.1f um test_clk trunk" [expr {$steps - 1}] $span]
 }
-
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-
-# Slew and capacitance first: the routed run of t6 left 26 input pins above the 320 ps slew limit.
-repair_design_helper
-log_cmd repair_timing -setup -setup_margin $::env(PSCH_ECO_SETUP_MARGIN) -repair_tns 100 \
-  -max_iterations $::env(PSCH_ECO_SETUP_ITERATIONS) -verbose
-log_cmd repair_timing -hold -hold_margin $::env(PSCH_ECO_HOLD_MARGIN) -verbose
-global_connect
 
 # Only new and resized cells move in legalisation.
 set changed {}

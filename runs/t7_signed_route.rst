@@ -127,5 +127,8 @@ part of it. Two runs of the ECO stage, for the record:
   -17.66 ps before the ECO. Not judged by sign-off.
 - On this run's routed database (commit 36b6c73, own extraction, three repeaters on the 158 um ``test_clk``
   trunk): the extraction read +2.8 ps setup and +4.7 ps hold; ``repair_timing -setup`` then crashed in OpenSTA
-  (signal 6, ``sta::RequiredVisitor::visitFromToPath``) after 4 min. Cause not found; the stage is left as it
-  stands and listed as a weakness.
+  (signal 6, ``sta::RequiredVisitor::visitFromToPath``) after 4 min. The exact cause in OpenSTA was not traced.
+- The same, with the repeaters inserted after the repair instead of before it: no crash. The repair read +5.3 ps
+  setup and +5.1 ps hold in the ECO's own timer after 14 new or resized cells (the three repeaters among them),
+  with 24 nets to route again. Its routing had not finished when this record was written; the ECO's layout is not
+  judged by sign-off, and the signed-off layout does not depend on it.

@@ -62,7 +62,7 @@ is the project's sign-off. Python packages are listed in `requirements.txt`.
 | `make place` | synthesis, floorplan, power grid, scan insertion and global placement under `build/flow/` |
 | `make bench` | `signoff run signoff/psch.toml --only lock,design,bench,mutants,coverage` |
 | `make route`, `make final` | clock trees, global route with a bounded timing repair (`flow/grt.tcl`), detailed routing, fill and GDS |
-| `make eco` | the timing ECO on the routed database (`flow/eco.tcl`): setup, hold and slew on the flow's own extraction, repeaters on a long `test_clk` trunk, then fill, final and GDS in the flow variant `eco`. Not part of the signed-off layout; on run t7 it stops in an OpenSTA crash (`runs/t7_signed_route.rst`) |
+| `make eco` | the timing ECO on the routed database (`flow/eco.tcl`): setup, hold and slew on the flow's own extraction, repeaters on a long `test_clk` trunk, then fill, final and GDS in the flow variant `eco`. Not part of the signed-off layout (`runs/t7_signed_route.rst`) |
 | `make signoff` | every stage from the committed files to GDS (`FINAL_VARIANT=eco` takes the ECO's layout), `signoff run` on `signoff/psch.toml` and the shift workload (`signoff/psch_shift.toml`, power and IR), then the scan flush, four-state, SLVT share, floorplan and group skew scripts on the final database |
 | `make group-skew` | mean clock arrival of the four group trees at SS, at most 30 ps apart |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC under `build/handoff/` |
@@ -96,5 +96,7 @@ Open: nothing in `signoff/pending`. Weaknesses, listed rather than hidden:
 - 18 RTL registers have no namesake in the netlist (the lanes' `forward_type` and `compute_type`, merged by
   synthesis with equal registers); the RTL match proves the registers around them, with 16 compare points left to
   random simulation.
-- `make eco` stops in an OpenSTA crash in `repair_timing` on run t7's routed database; its earlier form (sign-off's
-  parasitics, no repeaters) routed an ECO on run t6 with no violation. The signed-off layout does not use it.
+- `make eco` is not part of the signed-off layout, and no ECO layout has been judged by sign-off. On run t7's routed
+  database it crashed in OpenSTA while the `test_clk` repeaters were inserted ahead of the repair; with them after
+  the repair it repairs to +5.3 ps setup and +5.1 ps hold in its own timer (14 cells, 24 nets), and its routing was
+  not finished when this was written. Its earlier form routed an ECO on run t6 with no violation.
