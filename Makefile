@@ -88,7 +88,7 @@ ORFS_ECO     = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),
 
 eco: route
 	$(STAGE) --stage eco --after route --result $(ECO_RESULTS)/6_final.gds \
-		--settings "$(ECO_SETTINGS)" --inputs flow/eco.tcl -- \
+		--settings "$(ECO_SETTINGS)" --inputs flow/eco_extract.tcl flow/eco.tcl -- \
 		$(MAKE) --no-print-directory eco-steps
 
 eco-steps:
@@ -96,6 +96,7 @@ eco-steps:
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/scan_chains.txt \
 		$(FLOW_RESULTS)/psch_floorplan.mk $(ECO_RESULTS)/
+	$(ORFS_ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract run
 	$(ORFS_ECO) $(ECO_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco run
 	$(ORFS_ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 

@@ -1,7 +1,8 @@
 # TIMING ECO ON THE ROUTED DATABASE
 # Mends the last setup, hold and slew misses of the routed block with parasitics extracted from its
 # wires, and routes only the nets that the repair touched.
-# Input: 5_2_route.odb and 5_1_grt.sdc of the routed run, copied into this variant's results.
+# Input: 5_2_route.odb and 5_1_grt.sdc of the routed run, copied into this variant's results, and the SPEF of
+# flow/eco_extract.tcl.
 # Output: this variant's 5_2_route.odb, from which the flow's fill, final and GDS steps run as usual.
 # Run by 'make eco' through the flow's 'run' target, so the flow's variables are set.
 
@@ -17,8 +18,8 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 
 # PARASITICS
 # Sign-off's SPEF when PSCH_ECO_SPEF_DIR names its folder (SS.spef and FF.spef); else the flow's own
-# extraction of the routed wires, as in its final report, which read 1.2 ps more setup violation than
-# sign-off on run t6. The one extraction serves both corners, as sign-off's does.
+# extraction of the routed wires from flow/eco_extract.tcl, as in its final report, which read 1.2 ps more
+# setup violation than sign-off on run t6. The one extraction serves both corners, as sign-off's does.
 if {[env_var_exists_and_non_empty PSCH_ECO_SPEF_DIR]} {
   set spef_dir $::env(PSCH_ECO_SPEF_DIR)
   foreach {corner file} {slow SS.spef fast FF.spef} {
@@ -28,10 +29,10 @@ if {[env_var_exists_and_non_empty PSCH_ECO_SPEF_DIR]} {
     log_cmd read_spef -corner $corner $spef_dir/$file
   }
 } else {
-  define_process_corner -ext_model_index 0 X
-  log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(RESULTS_DIR)/5_2_eco_input.spef
-  write_spef $spef
+  if {![file exists $spef]} {
+    error "eco: $spef not found; flow/eco_extract.tcl writes it"
+  }
   foreach corner {slow fast} {
     log_cmd read_spef -corner $corner $spef
   }
