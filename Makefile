@@ -169,7 +169,8 @@ vt-share:
 SCAN_DB ?= $(FLOW_RESULTS)/6_final.odb
 
 scan-sim:
-	$(PYTHON) scripts/scan_sim.py --odb $(SCAN_DB) --chains $(FLOW_RESULTS)/scan_chains.txt --out build/scansim
+	$(PYTHON) scripts/scan_sim.py --odb $(SCAN_DB) --chains $(FLOW_RESULTS)/scan_chains.txt \
+		--reference $(FLOW_RESULTS)/1_2_yosys.v --out build/scansim
 
 # FULL SIGN-OFF
 # Every level from the committed files to GDS, the sign-off command on both workloads, and the project's own checks
