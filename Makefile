@@ -73,9 +73,11 @@ final: route
 
 # TIMING ECO ON THE ROUTED DATABASE
 # flow/eco.tcl repairs the routed run's last setup, hold and slew misses on the flow's own extraction of the
-# routed wires, adds repeaters to a long test_clk trunk, and routes the nets it touched; the flow's fill, final
-# and GDS steps then run on the result, in a variant of its own. It starts from the routed database, so it
-# runs beside the base variant's final step.
+# routed wires, adds repeaters to a long test_clk trunk, and routes the nets it touched. Its second pass mends hold
+# in scan shift with the fast corner alone and the shift SDC, because with both corners loaded the shift clocks
+# take the slow corner's latency at the fast one (run t8). Each pass reads an extraction made in a session of its
+# own (flow/eco_extract.tcl). The flow's fill, final and GDS steps then run on the result, in a variant of its
+# own. It starts from the routed database, so it runs beside the base variant's final step.
 ECO_VARIANT  = eco
 ECO_RESULTS  = $(FLOW_WORK)/results/asap7/psch/$(ECO_VARIANT)
 # Setup is repaired to a 5 ps margin: the repaired nets carry wire-load estimates until sign-off extracts them.
@@ -88,7 +90,7 @@ ORFS_ECO     = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),
 
 eco: route
 	$(STAGE) --stage eco --after route --result $(ECO_RESULTS)/6_final.gds \
-		--settings "$(ECO_SETTINGS)" --inputs flow/eco_extract.tcl flow/eco.tcl -- \
+		--settings "$(ECO_SETTINGS)" --inputs flow/eco_extract.tcl flow/eco.tcl constraints/psch_shift.sdc -- \
 		$(MAKE) --no-print-directory eco-steps
 
 eco-steps:
@@ -96,8 +98,15 @@ eco-steps:
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/scan_chains.txt \
 		$(FLOW_RESULTS)/psch_floorplan.mk $(ECO_RESULTS)/
-	$(ORFS_ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract run
-	$(ORFS_ECO) $(ECO_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco run
+	$(ORFS_ECO) PSCH_ECO_SPEF=5_2_eco_input.spef RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
+		RUN_LOG_NAME_STEM=5_2_eco_extract run
+	$(ORFS_ECO) $(ECO_SETTINGS) PSCH_ECO_SPEF=5_2_eco_input.spef RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+		RUN_LOG_NAME_STEM=5_2_eco run
+	$(ORFS_ECO) PSCH_ECO_SPEF=5_2_eco_shift_input.spef RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
+		RUN_LOG_NAME_STEM=5_2_eco_shift_extract run
+	$(ORFS_ECO) $(ECO_SETTINGS) CORNERS=fast PSCH_ECO_PASS=shift_hold PSCH_ECO_SPEF=5_2_eco_shift_input.spef \
+		PSCH_SHIFT_SDC=$(CURDIR)/constraints/psch_shift.sdc RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+		RUN_LOG_NAME_STEM=5_2_eco_shift run
 	$(ORFS_ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # PHYSICAL FLOW CHECKS AND VIEWS

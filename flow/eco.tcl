@@ -5,13 +5,29 @@
 # flow/eco_extract.tcl.
 # Output: this variant's 5_2_route.odb, from which the flow's fill, final and GDS steps run as usual.
 # Run by 'make eco' through the flow's 'run' target, so the flow's variables are set.
+# With PSCH_ECO_PASS = shift_hold the same steps mend hold in scan shift alone, in a session with only the fast
+# corner loaded and the shift mode's own SDC (see SHIFT HOLD below).
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_1_grt.sdc
-
-set ::clock_tree_built 1
-read_sdc $::env(PSCH_SDC)
-set_propagated_clock [all_clocks]
+set shift_pass [env_var_equals PSCH_ECO_PASS shift_hold]
+if {$shift_pass} {
+  # SHIFT HOLD
+  # The shift clocks are generated at the clock gates of the shift clock generator. With the slow and the fast
+  # corner in one session, the fast corner takes the slow corner's latency up to the gate, so the flow's timer
+  # read the scan_in[13] input 12.4 ps clear of hold at FF where sign-off read 2.0 ps (run t8). This pass loads
+  # the fast corner alone (CORNERS = fast on make's command line) and the shift mode's SDC, as sign-off times it.
+  if {$::env(CORNERS) ne "fast"} {
+    error "eco: the shift hold pass needs CORNERS = fast, not $::env(CORNERS)"
+  }
+  set empty_sdc $::env(RESULTS_DIR)/5_2_eco_empty.sdc
+  close [open $empty_sdc w]
+  load_design 5_2_route.odb [file tail $empty_sdc]
+} else {
+  load_design 5_2_route.odb 5_1_grt.sdc
+  set ::clock_tree_built 1
+  read_sdc $::env(PSCH_SDC)
+  set_propagated_clock [all_clocks]
+}
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -23,19 +39,33 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 if {[env_var_exists_and_non_empty PSCH_ECO_SPEF_DIR]} {
   set spef_dir $::env(PSCH_ECO_SPEF_DIR)
   foreach {corner file} {slow SS.spef fast FF.spef} {
+    if {$corner ni $::env(CORNERS)} {
+      continue
+    }
     if {![file exists $spef_dir/$file]} {
       error "eco: $spef_dir/$file not found; run sign-off's parasitics check first"
     }
     log_cmd read_spef -corner $corner $spef_dir/$file
   }
 } else {
-  set spef $::env(RESULTS_DIR)/5_2_eco_input.spef
+  set spef $::env(RESULTS_DIR)/$::env(PSCH_ECO_SPEF)
   if {![file exists $spef]} {
     error "eco: $spef not found; flow/eco_extract.tcl writes it"
   }
-  foreach corner {slow fast} {
+  foreach corner $::env(CORNERS) {
     log_cmd read_spef -corner $corner $spef
   }
+}
+
+# The shift SDC places the scan port budgets at the mean clock arrival, which it reads with the parasitics,
+# so it follows the SPEF. The SPEF is read again, since a load set after it is timed wrongly until then.
+if {$shift_pass} {
+  if {[env_var_exists_and_non_empty PSCH_ECO_SPEF_DIR]} {
+    error "eco: the shift hold pass reads its own extraction, not PSCH_ECO_SPEF_DIR"
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(PSCH_SHIFT_SDC)
+  log_cmd read_spef -corner fast $spef
 }
 
 proc psch_eco_slack {tag} {
@@ -63,9 +93,11 @@ set_placement_padding -global \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
 # Slew and capacitance first: the routed run of t6 left 26 input pins above the 320 ps slew limit.
-repair_design_helper
-log_cmd repair_timing -setup -setup_margin $::env(PSCH_ECO_SETUP_MARGIN) -repair_tns 100 \
-  -max_iterations $::env(PSCH_ECO_SETUP_ITERATIONS) -verbose
+if {!$shift_pass} {
+  repair_design_helper
+  log_cmd repair_timing -setup -setup_margin $::env(PSCH_ECO_SETUP_MARGIN) -repair_tns 100 \
+    -max_iterations $::env(PSCH_ECO_SETUP_ITERATIONS) -verbose
+}
 log_cmd repair_timing -hold -hold_margin $::env(PSCH_ECO_HOLD_MARGIN) -verbose
 global_connect
 
@@ -83,7 +115,7 @@ lassign [$port_buffer getLocation] x0 y0
 lassign [$leaf_buffer getLocation] x1 y1
 set dbu [$block getDbUnitsPerMicron]
 set span [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
-if {$span > 60} {
+if {!$shift_pass && $span > 60} {
   set steps [expr {int(ceil($span / 50.0))}]
   set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
   set driven [[$port_buffer findITerm Y] getNet]

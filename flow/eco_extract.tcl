@@ -8,4 +8,4 @@ load_design 5_2_route.odb 5_1_grt.sdc
 
 define_process_corner -ext_model_index 0 X
 log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_2_eco_input.spef
+write_spef $::env(RESULTS_DIR)/$::env(PSCH_ECO_SPEF)
