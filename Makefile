@@ -184,9 +184,9 @@ scan-sim:
 # FULL SIGN-OFF
 # Every level from the committed files to GDS, the sign-off command on both workloads, and the project's own checks
 # on the final database. Each step runs even when an earlier one fails; the target fails when any of them did.
-# The judged layout is FINAL_VARIANT's: base, or eco once the timing ECO has run. signoff/psch.base.toml names the
-# same variant by default.
-FINAL_VARIANT ?= base
+# The judged layout is FINAL_VARIANT's, the timing ECO's since run t8 (base still judges the routed run without
+# it). signoff/psch.base.toml names the same variant by default.
+FINAL_VARIANT ?= eco
 FINAL_RESULTS  = $(FLOW_WORK)/results/asap7/psch/$(FINAL_VARIANT)
 FINAL_DB       = $(FINAL_RESULTS)/6_final.odb
 FINAL_STAGE    = $(if $(filter eco,$(FINAL_VARIANT)),eco,final)

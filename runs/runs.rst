@@ -87,3 +87,14 @@ from the flow's own report (ideal clocks before the tree), or from ``signoff run
      - 0 (router); 0 in the deck's windows
      - 11,629
      - ``t7_signed_route.rst``
+   * - t8
+     - 0819cc4 (rebuild), ef2582f (ECO)
+     - GDS and timing ECO, full sign-off run
+     - +6.7 at sign-off (+5.5 flow); +4.0 without the ECO
+     - 0
+     - +6.0 ps worst at sign-off (+2.0 without the ECO); 1,852 hold buffers after the tree, 2,201 at global route, 3
+       in the ECO
+     - 0 on every layer
+     - 0 (router); 0 in 156 of 242 windows
+     - 11,632
+     - ``t8_rebuild_eco.rst``

@@ -131,4 +131,5 @@ part of it. Two runs of the ECO stage, for the record:
 - The same, with the repeaters inserted after the repair instead of before it: no crash. The repair read +5.3 ps
   setup and +5.1 ps hold in the ECO's own timer after 14 new or resized cells (the three repeaters among them),
   with 24 nets to route again. Its routing had not finished when this record was written; the ECO's layout is not
-  judged by sign-off, and the signed-off layout does not depend on it.
+  judged by sign-off, and the signed-off layout does not depend on it. Run t8 records how that ECO ended and the
+  one that followed it.

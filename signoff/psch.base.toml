@@ -1,10 +1,11 @@
 include = "signoff/psch.limits.toml"
 design = "design.json"
 
-# The flow variant whose layout is judged: base, or eco once the routed database has had its timing ECO.
+# The flow variant whose layout is judged: eco, the routed database after its timing ECO (run t8), or base
+# without it.
 # The synthesised netlist is the base run's in either case.
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/flow/results/asap7/psch/base/1_2_yosys.v"

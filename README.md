@@ -6,32 +6,32 @@ releases transmit grants from a 512-slot timer wheel so that no flow is granted 
 flat ASAP7 block at 800 MHz with ten SRAM macros, and it carries the NIC's 544-bit transmit payload bus across from
 west to east through two flop stages.
 
-![Routed layout of run t7](runs/t7_routed.png)
+![Routed layout of run t8 after its timing ECO](runs/t8_routed.png)
 
-The block is **signed off** at its targets: `signoff run signoff/psch.toml` on the routed database of run t7 ends
-with SIGNOFF PASS (28 checks passed; not applicable: frozen, antenna, rebuilt, levels, faults, record), and
-`signoff/pending` is empty. Figures below come from the runs in `runs/`, each on the commit that its record names;
+The block is **signed off** at its targets: `signoff run signoff/psch.toml` on the routed database of run t8 after
+its timing ECO ends with SIGNOFF PASS (28 checks passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+and record, which that run wrote), and `signoff/pending` is empty. Figures below come from the runs in `runs/`, each on the commit that its record names;
 the bench figures come from the same sign-off run.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock | 800 MHz at SS, 0.63 V, 100 C | setup +4.0 ps at SS in `func`, `capture` and `bist`; +286 ps at TT, +382 ps at FF | `runs/t7_signed_route.rst` |
-| hold, all modes | met at SS, TT and FF | +2.0 ps worst (`shift` at FF), +4.7 ps in `func` | `runs/t7_signed_route.rst` |
-| size | about 50,000 placed instances | 51,124 placed (43,244 after synthesis), `LANES` = 4 | `runs/t7_signed_route.rst` |
-| floorplan | 2:1 at 50% starting utilization | 216 x 108 um, 53.0% routed | `runs/t7_signed_route.rst` |
+| core clock | 800 MHz at SS, 0.63 V, 100 C | setup +6.7 ps at SS in `func`, `capture` and `bist`; +286 ps at TT, +382 ps at FF | `runs/t8_rebuild_eco.rst` |
+| hold, all modes | met at SS, TT and FF | +6.0 ps worst (`func`, `capture` and `bist` at FF), +6.5 ps in `shift` | `runs/t8_rebuild_eco.rst` |
+| size | about 50,000 placed instances | 51,140 placed (43,244 after synthesis), `LANES` = 4 | `runs/t8_rebuild_eco.rst` |
+| floorplan | 2:1 at 50% starting utilization | 216 x 108 um, 53.0% routed | `runs/t8_rebuild_eco.rst` |
 | events per lane | at least 0.49 a cycle | 0.50 (2.0 a cycle over four lanes) | bench `test=workload` |
 | grants | at least 0.49 a cycle | 0.495 | bench `test=workload` |
-| scan | 16 chains within 5%, flushed bit for bit | 347 to 348 flops, 0.3%; `make scan-sim` passes on the routed database | `runs/t7_signed_route.rst` |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | `runs/t7_signed_route.rst` |
-| SLVT share | at most 32% of cells | 9.0% of 51,110 cells on the routed database (`make vt-share`) | `runs/t7_signed_route.rst` |
-| group trees | under 30 ps apart at SS | 18.8 ps on the routed database, sign-off's parasitics (`make group-skew`) | `runs/t7_signed_route.rst` |
-| clock slew | at most 60 ps at TT | 28.8 ps | `runs/t7_signed_route.rst` |
-| port registers | within 62.5 ps of their clock's mean | 27.0 ps worst (`clk`) | `runs/t7_signed_route.rst` |
-| routing | no overflow before detailed routing | 0 on every layer at global route; 0 router violations, 0 DRC in the deck's windows | `runs/t7_signed_route.rst` |
-| coverage | 90% of lines and branches | 99.3% and 99.4% | `runs/t7_signed_route.rst` |
-| power, functional workload | reported | 33.8 mW (11.8 mW in the SRAMs) | `runs/t7_signed_route.rst` |
-| power, shift workload | reported | 6.45 mW over 10 us of shift (`signoff/psch_shift.toml`) | `runs/t7_signed_route.rst` |
-| static IR drop | within 3% per rail at 1.25 times power (2.4% at power) | 1.92% functional, 0.26% shift | `runs/t7_signed_route.rst` |
+| scan | 16 chains within 5%, flushed bit for bit | 347 to 348 flops, 0.3%; `make scan-sim` passes on the final database, 5,366 of 5,558 captured values compared | `runs/t8_rebuild_eco.rst` |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | `runs/t8_rebuild_eco.rst` |
+| SLVT share | at most 32% of cells | 9.0% of 51,126 cells on the final database (`make vt-share`) | `runs/t8_rebuild_eco.rst` |
+| group trees | under 30 ps apart at SS | 18.5 ps on the final database, sign-off's parasitics (`make group-skew`) | `runs/t8_rebuild_eco.rst` |
+| clock slew | at most 60 ps at TT | 28.8 ps | `runs/t8_rebuild_eco.rst` |
+| port registers | within 62.5 ps of their clock's mean | 26.8 ps worst (`clk`) | `runs/t8_rebuild_eco.rst` |
+| routing | no overflow before detailed routing | 0 on every layer at global route; 0 router violations, 0 DRC in 156 of the 242 windows | `runs/t8_rebuild_eco.rst` |
+| coverage | 90% of lines and branches | 99.3% and 99.4% | `runs/t8_rebuild_eco.rst` |
+| power, functional workload | reported | 33.8 mW (11.8 mW in the SRAMs) | `runs/t8_rebuild_eco.rst` |
+| power, shift workload | reported | 6.46 mW over 10 us of shift (`signoff/psch_shift.toml`) | `runs/t8_rebuild_eco.rst` |
+| static IR drop | within 3% per rail at 1.25 times power (2.4% at power) | 1.92% functional, 0.23% shift | `runs/t8_rebuild_eco.rst` |
 
 ## Layout of the repository
 
@@ -62,8 +62,8 @@ is the project's sign-off. Python packages are listed in `requirements.txt`.
 | `make place` | synthesis, floorplan, power grid, scan insertion and global placement under `build/flow/` |
 | `make bench` | `signoff run signoff/psch.toml --only lock,design,bench,mutants,coverage` |
 | `make route`, `make final` | clock trees, global route with a bounded timing repair (`flow/grt.tcl`), detailed routing, fill and GDS |
-| `make eco` | the timing ECO on the routed database (`flow/eco.tcl`): setup, hold and slew on the flow's own extraction, repeaters on a long `test_clk` trunk, then fill, final and GDS in the flow variant `eco`. Not part of the signed-off layout (`runs/t7_signed_route.rst`) |
-| `make signoff` | every stage from the committed files to GDS (`FINAL_VARIANT=eco` takes the ECO's layout), `signoff run` on `signoff/psch.toml` and the shift workload (`signoff/psch_shift.toml`, power and IR), then the scan flush, four-state, SLVT share, floorplan and group skew scripts on the final database |
+| `make eco` | the timing ECO on the routed database (`flow/eco.tcl`): setup, hold and slew on the flow's own extraction, repeaters on a long `test_clk` trunk, a second pass for hold in scan shift at the fast corner, then fill, final and GDS in the flow variant `eco`, which is the signed-off layout |
+| `make signoff` | every stage from the committed files to GDS and the timing ECO (`FINAL_VARIANT=base` takes the layout without it), `signoff run` on `signoff/psch.toml` and the shift workload (`signoff/psch_shift.toml`, power and IR), then the scan flush, four-state, SLVT share, floorplan and group skew scripts on the final database |
 | `make group-skew` | mean clock arrival of the four group trees at SS, at most 30 ps apart |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC under `build/handoff/` |
 | `make four-state` | Icarus four-state simulation: no control output unknown after reset |
@@ -77,26 +77,29 @@ Stages rerun when the content of their inputs changes, so `build/` may be kept b
 
 RTL freeze: commit b81be0e, the last that changed `rtl/`. Later RTL changes need a reason from a report, a review or
 a failing test. None has been needed since: the RTL match of run t6 was mended in synthesis (`flow/synth_memories.tcl`,
-`-nofsm`), and setup closed in the flow.
+`-nofsm`), and timing closed in the flow and its ECO.
 
-Closed (run t7, flow commit 2dc2223, SIGNOFF PASS): the RTL with its testbench, mutants, coverage and four-state
-reset simulation; the constraints of all four modes; the floorplan, scan chains and SLVT share; setup and hold in
-every mode at SS, TT and FF; the clock trees, the test clock's buffers, clock slew and port-register skew; the slew
-limit; the routed layout with no overflow, no router violation, no antenna violation and no DRC marker in the deck's
-windows; LVS, equivalence of the final and synthesised netlists, the RTL match of the final netlist, crossings,
-gate-level simulation of every bench run on both netlists, power and static IR drop on the functional and the shift
-workloads, the scan flush, group skew and SLVT share on the routed database, and the hand-off views.
+Closed (run t8, commit ef2582f for the flow and its ECO, SIGNOFF PASS): the RTL with its testbench, mutants, coverage
+and four-state reset simulation; the constraints of all four modes; the floorplan, scan chains and SLVT share; setup
+and hold in every mode at SS, TT and FF; the clock trees, the test clock's buffers and repeaters, clock slew and
+port-register skew; the slew limit; the routed layout with no overflow, no router violation, no antenna violation
+and no DRC marker in the windows that were checked; LVS, equivalence of the final and synthesised netlists, the RTL
+match of the final netlist, crossings, gate-level simulation of every bench run on both netlists, power and static
+IR drop on the functional and the shift workloads, the scan flush, group skew and SLVT share on the final database,
+and the hand-off views. Run t8 rebuilt run t7 from an empty build folder with the same result in every stage, and
+its routed database without the ECO passes sign-off too (setup +4.0 ps, hold +2.0 ps).
 
 Open: nothing in `signoff/pending`. Weaknesses, listed rather than hidden:
 
-- Margins are thin: setup +4.0 ps at SS and hold +2.0 ps at FF in `shift`. A top that times the block flat may
-  read hold a few ps worse than the block alone.
-- DRC ran on the deck's 49 of the die's 242 windows; `--seed` draws others, and no run has covered them all.
-- The scan flush predicts 1,383 of the 5,558 captured values; the rest are flushed but not compared.
+- Margins are thin: setup +6.7 ps at SS and hold +6.0 ps at FF. A top that times the block flat may read hold a
+  few ps worse than the block alone.
+- The flow's hold repairs at the clock tree and global route read scan shift with both corners loaded, where the
+  shift clocks take the slow corner's latency at the fast one. Only the ECO's shift pass, at the fast corner alone,
+  sees shift hold as sign-off does (`runs/t8_rebuild_eco.rst`).
+- DRC ran on 156 of the die's 242 windows, in 7 draws of 49 (`--seed`); the rest were not checked.
+- The scan flush compares 5,366 of the 5,558 captured values. The other 192 depend on SRAM outputs, which the scan
+  sequence leaves unknown, and a wrong gate is found only where the one random pattern carries it to a compared
+  flop.
 - 18 RTL registers have no namesake in the netlist (the lanes' `forward_type` and `compute_type`, merged by
   synthesis with equal registers); the RTL match proves the registers around them, with 16 compare points left to
   random simulation.
-- `make eco` is not part of the signed-off layout, and no ECO layout has been judged by sign-off. On run t7's routed
-  database it crashed in OpenSTA while the `test_clk` repeaters were inserted ahead of the repair; with them after
-  the repair it repairs to +5.3 ps setup and +5.1 ps hold in its own timer (14 cells, 24 nets), and its routing was
-  not finished when this was written. Its earlier form routed an ECO on run t6 with no violation.
