@@ -95,6 +95,6 @@ from the flow's own report (ideal clocks before the tree), or from ``signoff run
      - +6.0 ps worst at sign-off (+2.0 without the ECO); 1,852 hold buffers after the tree, 2,201 at global route, 3
        in the ECO
      - 0 on every layer
-     - 0 (router); 0 in 156 of 242 windows
+     - 0 (router); 0 in 181 of 242 windows, 17 draws
      - 11,632
      - ``t8_rebuild_eco.rst``

@@ -39,8 +39,8 @@ Rebuild
 
 The global-route log repeats run t7's lines to the digit (-21.5 ps at the start, -4.5 ps after the repairs, hold
 +9.8 ps). The machine is about twice as fast, so only the times differ. ``signoff run signoff/psch.toml -D
-variant=base -j 8`` passed 29 checks in 16 min, the record check among them, which holds the run's figures to
-``runs/signoff.csv`` of run t7.
+variant=base -j 8`` passed 29 checks in 16 min. Among them, the record check compared the run's figures with run
+t7's in ``runs/signoff.csv``, and setup, hold, area, wire length and power were equal to the last digit.
 
 ECO, first attempt: the router met broken nets
 ----------------------------------------------
@@ -75,7 +75,8 @@ at FF still +2.0 ps, on the first flop of chain 13::
     ...
     0.0020   slack (MET)
 
-The ECO's timer had read that path 12.4 ps clear. The shift clocks are generated at the shift clock generator's
+The flow's timer, loaded as in the ECO with both corners and the flow's SDC, read the same path on the same
+database 12.4 ps clear. The shift clocks are generated at the shift clock generator's
 clock gates, and with the slow and fast corners in one session the fast corner took the slow corner's latency up to
 the gate: 381.8 ps of capture clock latency with 123.5 ps of reconvergence credit, where sign-off read 274 ps. The
 flow's timing of shift hold at FF is therefore not to be trusted, in the ECO and in the repairs of the tree and
@@ -119,11 +120,15 @@ Picture from ``make layout-image FLOW_VARIANT=eco LAYOUT_STAGE=6_final``.
 Windows of the DRC deck
 -----------------------
 
-On a die of 242 windows of 10 um the deck runs on a draw of 49, and ``--seed`` gives another draw. Besides the
-full run's own draw, ``signoff run signoff/psch.toml --only drc --seed N`` ran on the final GDS for N = 2 to
-7, about 13 min each at two threads. Every draw passed with no marker outside the rules that stock blocks
-break too. Told apart by the position of each window's clipped layout, the 7 draws covered 156 of the
-242 windows. The others were not checked.
+On a die of 242 windows of 10 um the deck runs on a draw of 49, and ``--seed`` gives another draw. Besides the full
+run's own draw, ``signoff run signoff/psch.toml --only drc --seed N`` ran on the final GDS for N = 2 to 17, about 13
+min each at two threads, seven at a time. Every draw passed with no marker outside the rules that stock blocks break
+too. ``scripts/drc_windows.py`` tells the windows apart by the outlines of their clipped layouts, and counts 181 of
+the 242 windows reached by the 17 draws: 86 after two draws, 156 after seven, 169 after ten, and only 12 more in the
+last seven. Placed on a grid of 22 by 11 against the SRAM outlines, about 50 of the 61 left lie mostly over the
+SRAMs, which the deck reads as black boxes, and about 5 hold no SRAM at all (two die corners among them). These are
+estimates, since a window's grid place is inferred from its layout. The windows that no draw reached were not
+checked.
 
 Before and after
 ----------------
@@ -167,6 +172,9 @@ Sign-off figures of run t8's routed database without and with the ECO:
 Not checked
 -----------
 
-- The ECO's timer reads shift setup with the fast corner only. Shift setup has over 0.6 ns of margin at SS.
+- The ECO's shift pass times setup at the fast corner only while it adds hold buffers. Sign-off read shift setup
+  at SS with 0.66 ns of margin afterwards.
 - The flow's own hold repairs at the tree and global route read shift hold with mixed corners, as above. Only the
-  ECO's shift pass corrects that, and only where sign-off's view shows less than its margin.
+  ECO's shift pass corrects that, and only below its 5 ps margin in its own timer, which agreed with sign-off on
+  the worst path (2.0 ps) before the repair.
+- The DRC windows that no draw reached (see above).

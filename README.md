@@ -27,7 +27,7 @@ the bench figures come from the same sign-off run.
 | group trees | under 30 ps apart at SS | 18.5 ps on the final database, sign-off's parasitics (`make group-skew`) | `runs/t8_rebuild_eco.rst` |
 | clock slew | at most 60 ps at TT | 28.8 ps | `runs/t8_rebuild_eco.rst` |
 | port registers | within 62.5 ps of their clock's mean | 26.8 ps worst (`clk`) | `runs/t8_rebuild_eco.rst` |
-| routing | no overflow before detailed routing | 0 on every layer at global route; 0 router violations, 0 DRC in 156 of the 242 windows | `runs/t8_rebuild_eco.rst` |
+| routing | no overflow before detailed routing | 0 on every layer at global route; 0 router violations, 0 DRC in the 181 of 242 windows that 17 draws reached | `runs/t8_rebuild_eco.rst` |
 | coverage | 90% of lines and branches | 99.3% and 99.4% | `runs/t8_rebuild_eco.rst` |
 | power, functional workload | reported | 33.8 mW (11.8 mW in the SRAMs) | `runs/t8_rebuild_eco.rst` |
 | power, shift workload | reported | 6.46 mW over 10 us of shift (`signoff/psch_shift.toml`) | `runs/t8_rebuild_eco.rst` |
@@ -70,6 +70,7 @@ is the project's sign-off. Python packages are listed in `requirements.txt`.
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make vt-share` | SLVT share of the placed cells, at most 32% |
 | `scripts/unit_cells.sh` | cells by unit, as in `runs/cell_count.rst` |
+| `scripts/drc_windows.py` | distinct DRC windows that sign-off runs of one GDS reached, as in `runs/t8_rebuild_eco.rst` (run with `$PYTHON_EXE`, which has the `klayout` module) |
 
 Stages rerun when the content of their inputs changes, so `build/` may be kept between checkouts.
 
@@ -96,7 +97,8 @@ Open: nothing in `signoff/pending`. Weaknesses, listed rather than hidden:
 - The flow's hold repairs at the clock tree and global route read scan shift with both corners loaded, where the
   shift clocks take the slow corner's latency at the fast one. Only the ECO's shift pass, at the fast corner alone,
   sees shift hold as sign-off does (`runs/t8_rebuild_eco.rst`).
-- DRC ran on 156 of the die's 242 windows, in 7 draws of 49 (`--seed`); the rest were not checked.
+- DRC ran on 181 of the die's 242 windows, in 17 draws of 49 (`--seed`). Further draws added few, and about 50 of
+  the 61 left lie mostly over the SRAMs. Those 61 were not checked.
 - The scan flush compares 5,366 of the 5,558 captured values. The other 192 depend on SRAM outputs, which the scan
   sequence leaves unknown, and a wrong gate is found only where the one random pattern carries it to a compared
   flop.
