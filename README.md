@@ -10,8 +10,8 @@ west to east through two flop stages.
 
 The block is **signed off** at its targets: `signoff run signoff/psch.toml` on the routed database of run t8 after
 its timing ECO ends with SIGNOFF PASS (28 checks passed; not applicable: frozen, antenna, rebuilt, levels, faults,
-and record, which that run wrote), and `signoff/pending` is empty. Figures below come from the runs in `runs/`, each on the commit that its record names;
-the bench figures come from the same sign-off run.
+and record, which that run wrote), and `signoff/pending` is empty. Figures below come from the runs in `runs/`, each
+on the commit that its record names. The bench figures come from the same sign-off run.
 
 | target | required | measured | run |
 |---|---|---|---|
