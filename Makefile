@@ -8,7 +8,10 @@ FLOW_VARIANT ?= base
 FLOW_WORK    := $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/psch/$(FLOW_VARIANT)
 FLOW_STAMPS  := $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
-NUM_CORES    ?= 8
+# Placement, the tree builder and the routers give the same result only at the same thread count. The flow runs
+# at 8 threads and the timing ECO at 6, as the signed-off run t8 did.
+NUM_CORES    := 8
+ECO_CORES    := 6
 RTL_FILELIST ?= $(CURDIR)/rtl/files.f
 SDC_FILE     ?= $(CURDIR)/constraints/psch_flow.sdc
 export RTL_FILELIST SDC_FILE
@@ -84,13 +87,14 @@ ECO_RESULTS  = $(FLOW_WORK)/results/asap7/psch/$(ECO_VARIANT)
 # The clock root nets' double-spacing rule comes off before the incremental route (flow/eco.tcl): with it, the
 # route of run t6's ECO kept 35 violations at those nets' pins; without it, none.
 ECO_SETTINGS = PSCH_ECO_SETUP_ITERATIONS=100 PSCH_ECO_SETUP_MARGIN=5 PSCH_ECO_HOLD_MARGIN=5 PSCH_ECO_CLEAR_NDR=1
-ORFS_ECO     = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS))
+ORFS_ECO     = $(subst NUM_CORES=$(NUM_CORES),NUM_CORES=$(ECO_CORES),\
+	$(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS)))
 
 .PHONY: eco eco-steps
 
 eco: route
 	$(STAGE) --stage eco --after route --result $(ECO_RESULTS)/6_final.gds \
-		--settings "$(ECO_SETTINGS)" --inputs flow/eco_extract.tcl flow/eco.tcl constraints/psch_shift.sdc -- \
+		--settings "$(ECO_SETTINGS) ECO_CORES=$(ECO_CORES)" --inputs flow/eco_extract.tcl flow/eco.tcl constraints/psch_shift.sdc -- \
 		$(MAKE) --no-print-directory eco-steps
 
 eco-steps:
