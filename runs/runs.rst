@@ -98,3 +98,13 @@ from the flow's own report (ideal clocks before the tree), or from ``signoff run
      - 0 (router); 0 in 181 of 242 windows, 17 draws
      - 11,632
      - ``t8_rebuild_eco.rst``
+   * - t9
+     - 1c2954d
+     - ``make signoff`` from a clean checkout, to GDS, ECO and full sign-off
+     - +6.7 at sign-off, as run t8
+     - 0
+     - +6.0 ps worst at sign-off, as run t8
+     - 0 on every layer
+     - 0 (router); 0 in the deck's 49 windows
+     - 11,632
+     - ``t9_clean_signoff.rst``

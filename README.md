@@ -72,7 +72,9 @@ is the project's sign-off. Python packages are listed in `requirements.txt`.
 | `scripts/unit_cells.sh` | cells by unit, as in `runs/cell_count.rst` |
 | `scripts/drc_windows.py` | distinct DRC windows that sign-off runs of one GDS reached, as in `runs/t8_rebuild_eco.rst` (run with `$PYTHON_EXE`, which has the `klayout` module) |
 
-Stages rerun when the content of their inputs changes, so `build/` may be kept between checkouts.
+Stages rerun when the content of their inputs changes, so `build/` may be kept between checkouts. The Makefile pins
+the thread counts (8 for the flow, 6 for the timing ECO), since placement, the tree builder and the routers repeat
+their results only at the same count.
 
 ## Status
 
@@ -83,12 +85,14 @@ a failing test. None has been needed since: the RTL match of run t6 was mended i
 Closed (run t8, commit ef2582f for the flow and its ECO, SIGNOFF PASS): the RTL with its testbench, mutants, coverage
 and four-state reset simulation; the constraints of all four modes; the floorplan, scan chains and SLVT share; setup
 and hold in every mode at SS, TT and FF; the clock trees, the test clock's buffers and repeaters, clock slew and
-port-register skew; the slew limit; the routed layout with no overflow, no router violation, no antenna violation
-and no DRC marker in the windows that were checked; LVS, equivalence of the final and synthesised netlists, the RTL
-match of the final netlist, crossings, gate-level simulation of every bench run on both netlists, power and static
-IR drop on the functional and the shift workloads, the scan flush, group skew and SLVT share on the final database,
-and the hand-off views. Run t8 rebuilt run t7 from an empty build folder with the same result in every stage, and
-its routed database without the ECO passes sign-off too (setup +4.0 ps, hold +2.0 ps).
+port-register skew; the slew limit; the routed layout with no overflow, no router violation, no antenna violation and
+no DRC marker in the windows that were checked; LVS, equivalence of the final and synthesised netlists, the RTL match
+of the final netlist, crossings, gate-level simulation of every bench run on both netlists, power and static IR drop
+on the functional and the shift workloads, the scan flush, group skew and SLVT share on the final database, and the
+hand-off views. Run t8 rebuilt run t7 from an empty build folder with the same result in every stage, and its routed
+database without the ECO passes sign-off too (setup +4.0 ps, hold +2.0 ps). Run t9 ran `make signoff` from a clean
+checkout of commit 1c2954d into an empty build folder, in 2 h, and repeated run t8 exactly: SIGNOFF PASS with the
+same figures, the same netlist and DEF, and a GDS of the same geometry (`runs/t9_clean_signoff.rst`).
 
 Open: nothing in `signoff/pending`. Weaknesses, listed rather than hidden:
 
