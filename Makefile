@@ -179,11 +179,22 @@ vt-share:
 	openroad -exit -no_init -no_splash -python scripts/vt_share.py $(VT_DB)
 
 # SCAN SHIFT SIMULATION
-SCAN_DB ?= $(FLOW_RESULTS)/6_final.odb
+# Each seed loads another random pattern. A flop whose capture depends on a macro output or another unknown is
+# compared only under the patterns that leave it known, so the last line counts the flops that no pattern compared.
+SCAN_DB    ?= $(FLOW_RESULTS)/6_final.odb
+SCAN_SEEDS ?= 1 2 3 4 5 6 7 8
 
 scan-sim:
-	$(PYTHON) scripts/scan_sim.py --odb $(SCAN_DB) --chains $(FLOW_RESULTS)/scan_chains.txt \
-		--reference $(FLOW_RESULTS)/1_2_yosys.v --out build/scansim
+	rm -rf build/scansim
+	status=0; \
+	for seed in $(SCAN_SEEDS); do \
+		$(PYTHON) scripts/scan_sim.py --odb $(SCAN_DB) --chains $(FLOW_RESULTS)/scan_chains.txt \
+			--reference $(FLOW_RESULTS)/1_2_yosys.v --seed $$seed --out build/scansim/seed$$seed || status=1; \
+	done; \
+	[ $$status = 0 ] || { echo "SCANSIM FAIL: a seed failed"; exit 1; }; \
+	never=$$(cut -f1 $(patsubst %,build/scansim/seed%/not_predicted.txt,$(SCAN_SEEDS)) | sort | uniq -c | \
+		awk '$$1 == $(words $(SCAN_SEEDS))' | wc -l); \
+	echo "scansim: $$never flops compared under none of the $(words $(SCAN_SEEDS)) seeds"
 
 # FULL SIGN-OFF
 # Every level from the committed files to GDS, the sign-off command on both workloads, and the project's own checks

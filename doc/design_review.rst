@@ -57,8 +57,7 @@ First review
      - serious
      - Each shift clock is ``test_clk`` gated by a clock gate, so all are low while ``test_clk`` is stopped low or
        ``scan_en`` is low. The tester's order is stated in the integration notes.
-     - scan shift simulation through every chain (``make scan-sim``); passes on the placed and clock-tree
-       databases, not yet run on a final netlist
+     - scan shift simulation through every chain (``make scan-sim``); passes on the final database of run t9
    * - R7
      - After memory BIST the banks hold March data, so flows look queued on no list and rates are 0.
      - serious

@@ -56,5 +56,23 @@ netlist and Liberty files.
 The lock check reads N/A here, because the clone stands where the specification's locked limits are not found. The
 checkout's ``signoff/psch.limits.toml`` is the same file as in the project's own checkout, where the check passes.
 
+Scan flush with eight patterns
+------------------------------
+
+In ``make signoff`` the scan flush ran one pattern (seed 1) and compared 5,366 of the 5,558 captured values, as in
+run t8. The 192 left depend on SRAM outputs under that pattern, and other patterns leave other flops unknown.
+``make scan-sim`` now runs seeds 1 to 8. On this run's final database all eight passed in 8 min 19 s, comparing
+5,114 to 5,547 values each, and no flop went uncompared under all eight::
+
+    scansim: capture predicted 5547 of 5558 flops: 545 from ports, 714 from flops, 0 from ties, 4164 from logic, ...
+    scansim: 11 not predicted: 11 on macro outputs, 11 unknown strobes in that unload
+    SCANSIM PASS
+    scansim: 0 flops compared under none of the 8 seeds
+
+Twelve NAND2 gates of the final netlist, drawn at random and changed to AND2 one at a time, were run against the
+seeds until one failed: six failed under seed 1, one under seed 3, one under seed 7, and four passed all eight
+(``doc/verification.rst``, Scan shift simulation). A missing database fails every seed and the target
+(``SCANSIM FAIL: a seed failed``).
+
 Not checked: DRC ran on the deck's usual draw of 49 of the 242 windows. The further draws of run t8 were not
 repeated, since the GDS is the same.

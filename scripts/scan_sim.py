@@ -544,14 +544,17 @@ def predict_capture(chains, loaded, before, during):
     captured = {chain["index"]: [None] * chain["length"] for chain in chains}
     counts = {"port": 0, "flop": 0, "constant": 0, "logic": 0, "a closed gate": 0}
     unknown = {}
+    unpredicted = []
     for flop, (chain, index) in position.items():
         pins = before.instances[flop][1]
         clock = before.clock_source(pins["CLK"])
         if clock[0] == "unknown":
             unknown[clock[1]] = unknown.get(clock[1], 0) + 1
+            unpredicted.append((flop, clock[1]))
             continue
         if clock[0] == "port" and clock[1] == "clk" and clock[2] == 1:
             unknown["a falling clk edge"] = unknown.get("a falling clk edge", 0) + 1
+            unpredicted.append((flop, "a falling clk edge"))
             continue
         if clock[0] == "closed" or clock[1] != "clk":
             captured[chain][index] = state[flop]
@@ -565,12 +568,13 @@ def predict_capture(chains, loaded, before, during):
             value = None
         if value is None:
             unknown[reason] = unknown.get(reason, 0) + 1
+            unpredicted.append((flop, reason))
             continue
         captured[chain][index] = 1 - value
 
         structure = trace(pins["D"], before.inputs, before.instances, before.drivers) if select == 0 else None
         counts[structure[0] if structure else "logic"] += 1
-    return captured, counts, unknown
+    return captured, counts, unknown, unpredicted
 
 
 # REGISTERS BY NAME
@@ -697,7 +701,8 @@ def main():
     predicting = time.time()
     before = Netlist(library, inputs, instances, drivers, unknown_cells, port_values, {})
     during = Netlist(library, inputs, instances, drivers, unknown_cells, dict(port_values, clk=1), {})
-    captured, counts, unknown = predict_capture(chains, loaded, before, during)
+    captured, counts, unknown, unpredicted = predict_capture(chains, loaded, before, during)
+    (out / "not_predicted.txt").write_text("".join(f"{flop}\t{reason}\n" for flop, reason in sorted(unpredicted)))
     print(f"scansim: capture evaluated on {reference.name} in {time.time() - predicting:.0f} s")
 
     # SIMULATION

@@ -21,7 +21,7 @@ on the commit that its record names. The bench figures come from the same sign-o
 | floorplan | 2:1 at 50% starting utilization | 216 x 108 um, 53.0% routed | `runs/t8_rebuild_eco.rst` |
 | events per lane | at least 0.49 a cycle | 0.50 (2.0 a cycle over four lanes) | bench `test=workload` |
 | grants | at least 0.49 a cycle | 0.495 | bench `test=workload` |
-| scan | 16 chains within 5%, flushed bit for bit | 347 to 348 flops, 0.3%; `make scan-sim` passes on the final database, 5,366 of 5,558 captured values compared | `runs/t8_rebuild_eco.rst` |
+| scan | 16 chains within 5%, flushed bit for bit | 347 to 348 flops, 0.3%; `make scan-sim` passes on the final database with eight patterns, 5,114 to 5,547 of 5,558 captured values compared in each and every flop in at least one | `runs/t9_clean_signoff.rst` |
 | mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | `runs/t8_rebuild_eco.rst` |
 | SLVT share | at most 32% of cells | 9.0% of 51,126 cells on the final database (`make vt-share`) | `runs/t8_rebuild_eco.rst` |
 | group trees | under 30 ps apart at SS | 18.5 ps on the final database, sign-off's parasitics (`make group-skew`) | `runs/t8_rebuild_eco.rst` |
@@ -103,9 +103,10 @@ Open: nothing in `signoff/pending`. Weaknesses, listed rather than hidden:
   sees shift hold as sign-off does (`runs/t8_rebuild_eco.rst`).
 - DRC ran on 181 of the die's 242 windows, in 17 draws of 49 (`--seed`). Further draws added few, and about 50 of
   the 61 left lie mostly over the SRAMs. Those 61 were not checked.
-- The scan flush compares 5,366 of the 5,558 captured values. The other 192 depend on SRAM outputs, which the scan
-  sequence leaves unknown, and a wrong gate is found only where the one random pattern carries it to a compared
-  flop.
+- The scan flush runs eight random patterns and compares 5,114 to 5,547 of the 5,558 captured values in each. The
+  rest depend on SRAM outputs, which the scan sequence leaves unknown. Of twelve gates changed at random in the
+  final netlist, the patterns found eight, and four stayed masked in the logic under all eight
+  (`doc/verification.rst`, Scan shift simulation).
 - 18 RTL registers have no namesake in the netlist (the lanes' `forward_type` and `compute_type`, merged by
   synthesis with equal registers); the RTL match proves the registers around them, with 16 compare points left to
   random simulation.
