@@ -56,7 +56,7 @@ place: floorplan
 # Legalisation of the global placement opens the clock tree stage.
 cts: place
 	$(STAGE) --stage cts --after place --result $(FLOW_RESULTS)/4_cts.odb \
-		--inputs flow/backend.mk flow/cts.tcl flow/cts_wires.tcl -- \
+		--inputs flow/backend.mk flow/cts.tcl flow/cts_wires.tcl flow/hold_cells.tcl -- \
 		$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts
 
 # Timing repair at global route runs in flow/grt.tcl with a bound on its setup iterations.
@@ -66,7 +66,7 @@ ROUTE_SETTINGS = SKIP_INCREMENTAL_REPAIR=1 POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/
 
 route: cts
 	$(STAGE) --stage route --after cts --result $(FLOW_RESULTS)/5_route.odb \
-		--settings "$(ROUTE_SETTINGS)" --inputs flow/grt.tcl -- \
+		--settings "$(ROUTE_SETTINGS)" --inputs flow/grt.tcl flow/hold_cells.tcl -- \
 		$(ORFS) $(ROUTE_SETTINGS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final: route
@@ -99,7 +99,7 @@ ORFS_ECO     = $(subst NUM_CORES=$(NUM_CORES),NUM_CORES=$(ECO_CORES),\
 
 eco: route
 	$(STAGE) --stage eco --after route --result $(ECO_RESULTS)/6_final.gds \
-		--settings "$(ECO_SETTINGS) ECO_CORES=$(ECO_CORES)" --inputs flow/eco_extract.tcl flow/eco.tcl constraints/psch_shift.sdc -- \
+		--settings "$(ECO_SETTINGS) ECO_CORES=$(ECO_CORES)" --inputs flow/eco_extract.tcl flow/eco.tcl flow/hold_cells.tcl constraints/psch_shift.sdc -- \
 		$(MAKE) --no-print-directory eco-steps
 
 eco-steps:

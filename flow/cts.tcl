@@ -192,11 +192,21 @@ puts [format "cts: test_clk buffered at %.2f %.2f and %.2f %.2f um for %d sinks"
   [llength $sinks]]
 estimate_parasitics -placement
 
+# SCAN ORDER
+# Each chain is ordered again by tree leaf and place, before hold is repaired (flow/dft/scan_order.tcl).
+source [file join [file dirname [info script]] dft scan_order.tcl]
+estimate_parasitics -placement
+
 # TIMING REPAIR
 # Setup is repaired to a margin over the placement estimates: from +0.6 ps here, run t6 read -57 ps at the
-# start of global route and -16.5 ps at sign-off, and the repair at global route is slow.
-log_cmd repair_timing -setup_margin $::env(PSCH_CTS_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -repair_tns 100 -max_iterations $::env(PSCH_CTS_SETUP_ITERATIONS) -verbose
+# start of global route and -16.5 ps at sign-off, and the repair at global route is slow. Port buffers whose
+# paths miss hold become delay cells, and hold repair then takes the kit's hold-buffer cells
+# (flow/hold_cells.tcl); hold buffers keep setup at the setup margin, as in one repair_timing of both.
+source [file join [file dirname [info script]] hold_cells.tcl]
+log_cmd repair_timing -setup -setup_margin $::env(PSCH_CTS_SETUP_MARGIN) -repair_tns 100 \
+  -max_iterations $::env(PSCH_CTS_SETUP_ITERATIONS) -verbose
+psch_port_delay_cells $::env(HOLD_SLACK_MARGIN) $::env(PSCH_CTS_SETUP_MARGIN)
+psch_repair_hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(PSCH_CTS_SETUP_MARGIN) -verbose
 if {[catch {detailed_placement} message]} {
   save_progress 4_1_error
   error "detailed placement after timing repair failed: $message"

@@ -103,9 +103,10 @@ if {$first_pass} {
   log_cmd repair_timing -setup -setup_margin $::env(PSCH_ECO_SETUP_MARGIN) -repair_tns 100 \
     -max_iterations $::env(PSCH_ECO_SETUP_ITERATIONS) -verbose
 }
-# Hold buffers may not take setup below the setup margin.
-log_cmd repair_timing -hold -hold_margin $::env(PSCH_ECO_HOLD_MARGIN) -setup_margin $::env(PSCH_ECO_SETUP_MARGIN) \
-  -verbose
+# Hold buffers may not take setup below the setup margin. The kit's hold-buffer cells serve first
+# (flow/hold_cells.tcl).
+source [file join [file dirname [info script]] hold_cells.tcl]
+psch_repair_hold -hold_margin $::env(PSCH_ECO_HOLD_MARGIN) -setup_margin $::env(PSCH_ECO_SETUP_MARGIN) -verbose
 global_connect
 
 # SHIFT CLOCK TRUNK

@@ -38,7 +38,9 @@ log_cmd repair_timing -setup -setup_margin $::env(PSCH_GRT_SETUP_MARGIN) -repair
 psch_grt_legalise repair_setup
 psch_grt_slack repair_setup
 
-# Hold, with the flow's margin; setup violations may not grow.
-log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# Hold, with the flow's margin; setup violations may not grow. The kit's hold-buffer cells serve first
+# (flow/hold_cells.tcl).
+source [file join [file dirname [info script]] hold_cells.tcl]
+psch_repair_hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 psch_grt_legalise repair_hold
 psch_grt_slack repair_hold
