@@ -239,6 +239,7 @@ signoff-scripts:
 	$(MAKE) group-skew || status=1; \
 	$(MAKE) macro-power || status=1; \
 	$(MAKE) hold-buffers || status=1; \
+	$(MAKE) hold-causes || status=1; \
 	exit $$status
 
 # SRAM POWER AGAINST THE SPECIFICATION
@@ -261,6 +262,15 @@ HOLD_DB ?= $(FINAL_DB)
 hold-buffers:
 	$(PYTHON) scripts/hold_buffers.py --odb $(HOLD_DB) --spef-dir build/signoff/psch/parasitics \
 		--out build/holdbuffers --jobs 4
+
+# HOLD PATHS BEHIND THE HOLD BUFFERS
+# Each chain's worst hold path at FF (func, and shift for the scan paths), taken apart into hold time, uncertainty,
+# clock skew, common-path credit and the path's own delay. Reads the hold-buffer table of make hold-buffers.
+.PHONY: hold-causes
+
+hold-causes:
+	$(PYTHON) scripts/hold_causes.py --odb $(HOLD_DB) --spef build/signoff/psch/parasitics/FF.spef \
+		--holdbuffers build/holdbuffers --out build/holdcauses
 
 # GROUP CLOCK SKEW
 SKEW_DB   ?= $(FINAL_DB)
