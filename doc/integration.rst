@@ -42,7 +42,7 @@ with its SHA-256 and the commit.
      - the block's own SDC files
    * - scan chain order by group
      - ``scan_chains.txt``
-     - the scan stitching of the flow
+     - the flow's scan stitching, ordered again by clock-tree leaf once the tree is built
 
 The views leave out the following:
 
@@ -258,6 +258,11 @@ The block has 16 chains of 347 or 348 flops, 5,558 in all, in four groups of fou
 chain as a header line followed by its flops, one instance name a line, from ``scan_in`` to ``scan_out``::
 
     chain 0 group 0 clock shift_clk0 in scan_in[0] out scan_out[0] length 347
+
+The order is the layout's own: the flow stitches each group's chains by location after placement and, once the
+clock tree is built, orders each chain again by tree leaf and place (``flow/dft/scan_order.tcl``). Release 1.1's
+order differs from release 1.0's in almost every place, with the same flops in each chain. A tester program must be
+generated from the ``scan_chains.txt`` of the release that it tests.
 
 .. list-table::
    :header-rows: 1

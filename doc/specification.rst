@@ -253,7 +253,9 @@ shift.
 
 The groups are compact regions of the placement with equal register counts. The flow assigns each register to the
 group of its region and connects its clock pin to that group's clock before the clock tree is built, then stitches
-four chains per group by location.
+four chains per group by location. Once the tree is built, each chain keeps its registers and is ordered by tree
+leaf, the latest leaf first, and by place within a leaf, so that neighbours share a leaf or step to an earlier
+clock.
 
 Floorplan
 ---------
