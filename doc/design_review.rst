@@ -68,8 +68,8 @@ First review
        rule.
      - serious
      - The front end stays on ``reg_clk`` in capture and moves to a shift clock only in shift.
-     - sign-off timing in the ``capture`` mode, signed off since run t7; in run t12 setup +6.8 ps at SS and
-       hold +10.4 ps at FF, with the register port inputs at their 2 ns budget on ``reg_clk``
+     - sign-off timing in the ``capture`` mode, signed off since run t7; in run t15 (release 1.1) setup +19.0 ps at SS
+       and hold +11.2 ps at FF, with the register port inputs at their 2 ns budget on ``reg_clk``
    * - R9
      - The macros block M1 to M4, so most bus bits cannot use M4 over the macro rows.
      - minor
@@ -81,7 +81,7 @@ First review
      - minor
      - Macro power comes from the Liberty, ``macro_mw`` adds only a shortfall, and the wrappers stop the macro
        clocks in shift.
-     - ``make macro-power`` on both workloads of run t12: the gated SRAM clocks leave 0.23 to 1.99 mW per macro in
+     - ``make macro-power`` on both workloads of runs t12 and t15, alike: the gated SRAM clocks leave 0.23 to 1.99 mW per macro in
        the Liberty, the 256x64 banks fall up to 0.132 mW short of 2.5 mW times their access rate, and ``macro_mw``
        adds 0.14 mW to each; in shift no macro is accessed
 

@@ -3,7 +3,7 @@ Integration notes
 
 These notes are for the chip team that places Karlstad-PSCH in the NIC and for the test engineers. The block is one
 flat ASAP7 macro of 216 x 108 um with ten SRAMs inside. The port list and register map are in the interface note.
-Figures below come from run t12, the clean-checkout release run of ``runs/t12_release.rst``, unless another run is
+Figures below come from run t15, the clean-checkout run of release 1.1 in ``runs/t15_release.rst``, unless another run is
 named.
 
 Hand-off views
@@ -52,14 +52,14 @@ The views leave out the following:
 - The SRAMs have only a typical timing view, which every corner takes with a 10% derate each way. Paths through an
   SRAM are estimates at SS and FF, and so is the SRAM power.
 - ``write_timing_model`` takes each clock-to-output arc from the late analysis alone. The early view holds the early
-  clock-to-output, which is 15 to 30 ps shorter at SS and 7 to 16 ps at FF (run t12). Read it with ``read_liberty -min``
+  clock-to-output, which is 15 to 30 ps shorter at SS and 7 to 16 ps at FF (run t15). Read it with ``read_liberty -min``
   beside the late view, otherwise hold at a neighbour reads too well.
 - The models are written without ``set_driving_cell``, because ``write_timing_model`` would count the driving cell
   into every arc, the clock's too.
 
 ``make handoff-check`` times chosen ports of every interface from the models and from the netlist with its SPEF, at
-SS and FF under ``psch_func.sdc``, and fails where the two differ by more than 5 ps. In run t12 the largest
-difference was 2.8 ps (``runs/t12_release.rst``).
+SS and FF under ``psch_func.sdc``, and fails where the two differ by more than 5 ps. In run t15 the largest
+difference was 2.8 ps (``runs/t15_release.rst``).
 
 Placement and pins
 ------------------
@@ -119,7 +119,7 @@ held while the block is idle.
 Margins for the top
 -------------------
 
-Run t12 signs off setup and hold in every mode at SS, TT and FF with the sign-off extraction and 5% OCV. The port
+Run t15 signs off setup and hold in every mode at SS, TT and FF with the sign-off extraction and 5% OCV. The port
 rows give the worst of the ports that ``make handoff-check`` samples, a few on each interface, timed at their
 budgets from the netlist with its SPEF.
 
@@ -130,33 +130,34 @@ budgets from the netlist with its SPEF.
      - setup at SS
      - hold at FF
    * - inside the block, ``func``, ``capture`` and ``bist``
-     - +6.8 ps
-     - +10.4 ps
+     - +19.0 ps
+     - +11.2 ps
    * - inside the block, ``shift``
-     - +652 ps
-     - +11.3 ps
+     - +653 ps
+     - +12.1 ps
    * - event inputs (``cn_*``, ``rtt_*``, ``txr_*``, ``grant_ready``), 500 ps budget
-     - +141 ps
-     - +34 ps
-   * - payload inputs, 625 ps budget
-     - +420 ps
+     - +146 ps
      - +35 ps
+   * - payload inputs, 625 ps budget
+     - +345 ps
+     - +50 ps
    * - register port inputs, 2 ns budget
-     - +2,855 ps
-     - +18 ps
+     - +2,788 ps
+     - +22 ps
    * - outputs on ``clk`` (ready, grant and BIST ports), 500 ps budget
-     - +532 ps
+     - +530 ps
      - +56 ps
    * - payload outputs, 625 ps budget
-     - +451 ps
-     - +55 ps
+     - +454 ps
+     - +53 ps
    * - register port outputs, 2 ns budget
-     - +2,832 ps
-     - +52 ps
+     - +2,830 ps
+     - +51 ps
 
 Timed flat inside a top on this kit, hold inside a block reads 4 to 6 ps worse than the block alone, so the top can
-expect about 4 ps of hold margin inside the block. The worst setup path runs from the register file's ``rtt_high``
-to the write word of lane 2, a parameter that fans out to all four lanes.
+expect about 5 ps of hold margin inside the block. The worst setup path runs from lane 3's computed word to the
+wheel's gap calculation (``u_wheel.u_gap``), and the worst hold path from ``reg_wdata[27]`` into the register
+port's input register.
 
 Resets
 ------
@@ -201,12 +202,12 @@ covers two straps of the other net, so the pad must connect to the straps of its
      - static IR drop
      - share of the 3% limit at 1.25 times power
    * - functional, full event load with the payload bus toggling every cycle
-     - 34.4 mW
+     - 33.6 mW
      - 12.4 mW
-     - 1.97%
-     - 82%
+     - 1.69%
+     - 70%
    * - scan shift with random chain data
-     - 6.47 mW
+     - 6.46 mW
      - 1.31 mW
      - 0.23%
      - 10%
@@ -215,7 +216,7 @@ Power is at TT from the sign-off workload's own activity with extracted parasiti
 plus 0.14 mW for each 256x64 macro, which brings every macro at least to the specification's 2.5 mW (256x64) and
 1.5 mW (256x32) for an access every cycle, scaled by its measured access rate (``make macro-power``). The SRAM clocks
 are stopped in shift. The drop is the block's alone. In a hierarchy the top's own drop adds to it, and the block uses
-82% of the 3% limit in the functional workload.
+70% of the 3% limit in the functional workload.
 
 Test modes
 ----------

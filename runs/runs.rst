@@ -138,3 +138,35 @@ from the flow's own report (ideal clocks before the tree), or from ``signoff run
      - 0 (router); 0 in the deck's 49 windows
      - 11,673
      - ``t12_release.rst``
+   * - t13
+     - 9a8f919, on run t12's placement
+     - hold buffers at their causes: hold-buffer cells in hold repair, port buffers as delay cells, scan order by
+       tree leaf; routed, timing ECO, full sign-off run (record renewed for area and power)
+     - +5.6 at global route; +19.0 at sign-off
+     - 0
+     - +11.2 ps worst at sign-off, +12.1 ps in ``shift``; 935 hold buffers (release 1.0: 4,616)
+     - 0 on every layer
+     - 0 (router); 0 in the deck's 49 windows
+     - 11,454
+     - ``t13_hold_causes.rst``
+   * - t14
+     - ec321f3
+     - ``make signoff`` from a clean checkout of the same flow as run t13
+     - +19.0 at sign-off, as run t13
+     - 0
+     - as run t13
+     - 0 on every layer
+     - 0 (router); 0 in the deck's 49 windows
+     - 11,454
+     - ``t15_release.rst``
+   * - t15
+     - e7a0785
+     - release 1.1: ``make signoff``, ``make handoff`` and ``make handoff-check`` from a clean checkout;
+       ``--release`` with the lock on run t13's identical database
+     - +19.0 at sign-off, as run t13
+     - 0
+     - +11.2 ps worst at sign-off, +12.1 ps in ``shift``; 935 hold buffers
+     - 0 on every layer
+     - 0 (router); 0 in the deck's 49 windows
+     - 11,454
+     - ``t15_release.rst``

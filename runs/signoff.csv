@@ -12,12 +12,12 @@ psch,core_area_um2,21947
 psch,die_area_um2,23328
 psch,excepted_endpoints,5791
 psch,exceptions,42
-psch,hold_slack_ns,0.009053
+psch,hold_slack_ns,0.011211
 psch,lane_event_rate,0.5
 psch,max_delays_ns,1.25
 psch,period_ns,1.25
 psch,power_mw,33.5531
-psch,setup_slack_ns,0.006773
+psch,setup_slack_ns,0.018985
 psch,synth_cells,43244
 psch,timed_endpoints,48473
-psch,wire_length_um,461743
+psch,wire_length_um,461409

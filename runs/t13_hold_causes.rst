@@ -149,8 +149,9 @@ floorplan and placement ran again (their key covers ``flow/dft``) and gave run t
 
 Clock tree stage: the scan order changed 315 to 348 places in each chain (20 to 32 leaves a chain). 668 port
 buffers became delay cells (657 HB4xp67, 8 HB3xp67, 2 HB2xp67, 1 HB1xp67). Hold repair then found 760 endpoints
-under 10 ps and inserted 41 hold buffers, all HB4xp67; the second repair with BUFx2 found none. Release 1.0's tree
-stage inserted 1,852.
+under 10 ps and inserted 807 hold buffers, all HB4xp67; the second repair with BUFx2 found none. Release 1.0's tree
+stage inserted 1,852 BUFx2. (The repair's closing line, ``Inserted 41 hold buffers``, counts its last pass only;
+the counts here are of the hold buffers in each stage's database.)
 
 Global route, judged before detailed routing:
 
@@ -175,3 +176,50 @@ Global route, judged before detailed routing:
    * - hold buffers inserted at global route
      - 2,201
      - 47
+
+Detailed routing then ran with router violations 15,203, 2,168, 1,553, 43, 2, 2, 0 (release 1.0: 15,439, 2,145,
+1,371, 39, 0) in 2,282 s, against release 1.0's 3,108 s with other runs on the cores. On the routed database the
+timing ECO's first pass read +18.1 ps of setup and +6.7 ps of hold, and inserted 80 hold buffers to +12.0 ps; the
+shift pass one more; the third pass, on an extraction of the result, read +12.0 ps and inserted none. The routes of
+the ECO's nets ended with no violation. Stage times: floorplan 54 s, placement 204 s, clock tree 805 s, route
+2,282 s, ECO with fill, final and GDS 2,980 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - hold buffers in the database after
+     - release 1.0 (run t12)
+     - run t13
+   * - the clock tree stage
+     - 1,852 BUFx2
+     - 807 HB4xp67
+   * - global route
+     - 4,053
+     - 854
+   * - the timing ECO (final)
+     - 4,616
+     - 935
+
+``make signoff`` in the same build then ran the sign-off command with every check passing except ``record``: the
+cell area (6,416 um2) and the functional power (33.55 mW) lay more than 2% under release 1.0's row in
+``runs/signoff.csv``. ``signoff run signoff/psch.toml -D variant=eco --only placement,power --record`` wrote those
+two checks' figures into the record, the commit that followed holds them, and run t15 signs off against it. The
+shift workload, the scan flush (every flop compared in at least one of eight patterns with the new chain order),
+the four-state simulation, the SLVT share (9.0%), the floorplan, group skew (17.3 ps), SRAM power and hold-buffer
+scripts passed.
+
+The hold paths of run t13's remaining chains (``make hold-causes``, same form as above):
+
+.. code-block:: text
+
+    class       chains  hold         skew   of it offset, derate  credit  need   own    step   buffers  slack
+    payload     664     -5.1         37.2   20.8, 16.5             0      39.9   33.4   30.0   1        37.0
+    port        82      -4.3         37.9    9.4, 15.7             0      37.7   38.2   31.1   1        41.1
+    shift       89       5.7         36.9   -                    -27.7    20.6   30.4   37.3   1        47.0
+    functional  96       6.2         26.7   -                     -6.8    60.7   67.0   35.1   1        43.1
+
+The payload registers' hold time is now negative: the slower edge out of the HB4xp67 port buffer moves the
+register's hold table. The 664 payload chains are those whose registers sit late on the tree (offset 20.8 ps
+against 9.3 ps over all 1,088 before), where the port buffer alone leaves them short of the 10 ps margin. One
+HB4xp67 a chain (30 ps) then leaves 37 ps of slack in the median, 27 ps over the margin: the step is coarse, and
+a smaller cell would do, but the repair takes one buffer cell for all paths.

@@ -87,13 +87,15 @@ def main():
     print("   :header-rows: 1")
     print()
     for cells in [("figure", args.before_name, args.after_name, "change")] + [
-            (name, fmt.format(a), fmt.format(b), change(a, b)) for (name, a, fmt), (_, b, _) in zip(before, after)]:
+            (name, fmt.format(a), fmt.format(b), change(name, a, b)) for (name, a, fmt), (_, b, _) in zip(before, after)]:
         print(f"   * - {cells[0]}")
         for cell in cells[1:]:
             print(f"     - {cell}")
 
 
-def change(a, b):
+def change(name, a, b):
+    if name.endswith("(ps)"):
+        return f"{b - a:+.1f} ps"
     if a == 0:
         return "-"
     return f"{100 * (b - a) / abs(a):+.1f}%"

@@ -6,34 +6,40 @@ releases transmit grants from a 512-slot timer wheel so that no flow is granted 
 flat ASAP7 block at 800 MHz with ten SRAM macros, and it carries the NIC's 544-bit transmit payload bus across from
 west to east through two flop stages.
 
-![Routed layout of release 1.0 after its timing ECO (run t11)](runs/t11_routed.png)
+![Routed layout of release 1.1 after its timing ECO (run t13)](runs/t13_routed.png)
 
-Release 1.0 is commit 1ee185a. `make signoff` from a clean checkout of that commit into an empty build folder (run
-t12) ends with SIGNOFF PASS (28 checks passed; not applicable: frozen, antenna, rebuilt, levels, faults, and lock,
-which finds no locked limits beside a clone), and the project's scripts pass. `signoff run signoff/psch.toml
---release` passes on the same database, and `signoff/pending` is empty. The figures below come from the runs in
-`runs/`, each on the commit that its record names. The bench figures come from the same sign-off run.
+Release 1.1 is commit e7a0785. `make signoff` from a clean checkout of that commit into an empty build folder (run
+t15) ends with SIGNOFF PASS (28 checks passed; not applicable: frozen, antenna, rebuilt, levels, faults, and lock,
+which finds no locked limits beside a clone), the project's scripts pass, and `make handoff-check` passes on the
+views of `make handoff`. `signoff run signoff/psch.toml --release` passes with the lock on run t13's database, whose
+netlist and DEF run t15 repeats byte for byte, and `signoff/pending` is empty. Release 1.1 changes the flow
+alone: hold repair takes the kit's hold-buffer cells, port buffers whose paths miss hold become delay cells, and the
+scan chains are ordered by clock-tree leaf once the tree is built (`runs/t13_hold_causes.rst`). The hold buffers fall
+from 4,616 to 935 and the placed instances from 51,700 to 48,033. Release 1.0 is commit 1ee185a, which still builds
+it (`runs/t12_release.rst`). The figures below come from the runs in `runs/`, each on the commit that its record
+names. The bench figures come from the same sign-off run.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock | 800 MHz at SS, 0.63 V, 100 C | setup +6.8 ps at SS in `func`, `capture` and `bist`; +270 ps at TT, +370 ps at FF | `runs/t12_release.rst` |
-| hold, all modes | met at SS, TT and FF; aim +10 ps for the NIC's top | +10.4 ps worst (`func`, `capture` and `bist` at FF), +11.3 ps in `shift` | `runs/t12_release.rst` |
-| size | about 50,000 placed instances | 51,700 placed (43,244 after synthesis), `LANES` = 4 | `runs/t12_release.rst` |
-| floorplan | 2:1 at 50% starting utilization; die at most 23,328 um2 | 216 x 108 um (23,328 um2), 53.2% routed | `runs/t12_release.rst` |
+| core clock | 800 MHz at SS, 0.63 V, 100 C | setup +19.0 ps at SS in `func`, `capture` and `bist`; +268 ps at TT, +368 ps at FF | `runs/t15_release.rst` |
+| hold, all modes | met at SS, TT and FF; aim +10 ps for the NIC's top | +11.2 ps worst (`func`, `capture` and `bist` at FF), +12.1 ps in `shift` | `runs/t15_release.rst` |
+| hold buffers | at most 2,300 in the final database | 935 (payload 664, ports 83, scan shift 89, functional 99), all HB4xp67, and 668 port buffers as delay cells | `runs/t15_release.rst` |
+| size | about 50,000 placed instances | 48,033 placed (43,244 after synthesis), `LANES` = 4 | `runs/t15_release.rst` |
+| floorplan | 2:1 at 50% starting utilization; die at most 23,328 um2 | 216 x 108 um (23,328 um2), 52.2% routed | `runs/t15_release.rst` |
 | events per lane | at least 0.49 a cycle | 0.50 (2.0 a cycle over four lanes) | bench `test=workload` |
 | grants | at least 0.49 a cycle | 0.495 | bench `test=workload` |
-| scan | 16 chains within 5%, flushed bit for bit | 347 to 348 flops, 0.3%; `make scan-sim` passes on the final database with eight patterns, every flop compared in at least one | `runs/t12_release.rst` |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | `runs/t12_release.rst` |
-| SLVT share | at most 32% of cells | 8.9% of 51,686 cells on the final database (`make vt-share`) | `runs/t12_release.rst` |
-| group trees | under 30 ps apart at SS | 18.5 ps on the final database, sign-off's parasitics (`make group-skew`) | `runs/t12_release.rst` |
-| clock slew | at most 60 ps at TT | 28.8 ps | `runs/t12_release.rst` |
-| port registers | within 62.5 ps of their clock's mean | 26.8 ps worst (`clk` at SS) | `runs/t12_release.rst` |
-| routing | no overflow before detailed routing | 0 on every layer at global route; 0 router violations, 0 DRC in the deck's 49 windows of each run and in the 181 of 242 windows that 17 draws reached on run t8's GDS | `runs/t12_release.rst` |
-| coverage | 90% of lines and branches | 99.3% and 99.4% | `runs/t12_release.rst` |
-| power, functional workload | reported, SRAMs at no less than the specification's figures | 34.4 mW (12.4 mW in the SRAMs, 0.14 mW added to each 256x64 macro) | `runs/t12_release.rst` |
-| power, shift workload | reported | 6.47 mW over 10 us of shift (`signoff/psch_shift.toml`) | `runs/t12_release.rst` |
-| static IR drop | within 3% per rail at 1.25 times power (2.4% at power) | 1.97% functional, 0.23% shift | `runs/t12_release.rst` |
-| hand-off views | read back as the integrator reads them | Liberty within 5 ps of the netlist with its SPEF at SS and FF; LEF pins, obstructions and straps as planned (`make handoff-check`) | `runs/t12_release.rst` |
+| scan | 16 chains within 5%, flushed bit for bit | 347 to 348 flops, 0.3%; `make scan-sim` passes on the final database with eight patterns, every flop compared in at least one | `runs/t15_release.rst` |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | `runs/t15_release.rst` |
+| SLVT share | at most 32% of cells | 9.0% of 48,019 cells on the final database (`make vt-share`) | `runs/t15_release.rst` |
+| group trees | under 30 ps apart at SS | 17.3 ps on the final database, sign-off's parasitics (`make group-skew`) | `runs/t15_release.rst` |
+| clock slew | at most 60 ps at TT | 24.3 ps | `runs/t15_release.rst` |
+| port registers | within 62.5 ps of their clock's mean | 23.8 ps worst (`clk` at SS) | `runs/t15_release.rst` |
+| routing | no overflow before detailed routing | 0 on every layer at global route; 0 router violations, 0 DRC in the deck's 49 windows of each run and in the 181 of 242 windows that 17 draws reached on run t8's GDS | `runs/t15_release.rst` |
+| coverage | 90% of lines and branches | 99.3% and 99.4% | `runs/t15_release.rst` |
+| power, functional workload | reported, SRAMs at no less than the specification's figures | 33.55 mW (12.39 mW in the SRAMs, 0.14 mW added to each 256x64 macro) | `runs/t15_release.rst` |
+| power, shift workload | reported | 6.46 mW over 10 us of shift (`signoff/psch_shift.toml`) | `runs/t15_release.rst` |
+| static IR drop | within 3% per rail at 1.25 times power (2.4% at power) | 1.69% functional, 0.23% shift | `runs/t15_release.rst` |
+| hand-off views | read back as the integrator reads them | Liberty within 5 ps of the netlist with its SPEF at SS and FF; LEF pins, obstructions and straps as planned (`make handoff-check`) | `runs/t15_release.rst` |
 
 ## Layout of the repository
 
@@ -63,18 +69,20 @@ is the project's sign-off. Python packages are listed in `requirements.txt`.
 | `make ci` | the checks of every landing: model self-tests, four-state reset simulation, bench with mutants, flow through global placement, early sign-off of the placed database, floorplan and scan targets, SLVT share. `.ci/run` calls it |
 | `make place` | synthesis, floorplan, power grid, scan insertion and global placement under `build/flow/` |
 | `make bench` | `signoff run signoff/psch.toml --only lock,design,bench,mutants,coverage` |
-| `make route`, `make final` | clock trees, global route with a bounded timing repair (`flow/grt.tcl`), detailed routing, fill and GDS |
+| `make route`, `make final` | clock trees, scan order by tree leaf, global route with a bounded timing repair (`flow/grt.tcl`), detailed routing, fill and GDS; hold repair takes the kit's hold-buffer cells (`flow/hold_cells.tcl`) |
 | `make eco` | the timing ECO on the routed database (`flow/eco.tcl`): setup, hold to 12 ps and slew on the flow's own extraction, repeaters on a long `test_clk` trunk, a second pass for hold in scan shift at the fast corner, a third for hold on an extraction of the result, then fill, final and GDS in the flow variant `eco`, which is the signed-off layout |
-| `make signoff` | every stage from the committed files to GDS and the timing ECO (`FINAL_VARIANT=base` takes the layout without it), `signoff run` on `signoff/psch.toml` and the shift workload (`signoff/psch_shift.toml`, power and IR), then the scan flush, four-state, SLVT share, floorplan, group skew, SRAM power and hold-buffer scripts on the final database |
+| `make signoff` | every stage from the committed files to GDS and the timing ECO (`FINAL_VARIANT=base` takes the layout without it), `signoff run` on `signoff/psch.toml` and the shift workload (`signoff/psch_shift.toml`, power and IR), then the scan flush, four-state, SLVT share, floorplan, group skew, SRAM power, hold-buffer and hold-cause scripts on the final database |
 | `make group-skew` | mean clock arrival of the four group trees at SS, at most 30 ps apart |
 | `make macro-power` | each SRAM's access rate and power in both sign-off workloads against the specification's figures; fails where `macro_mw` falls short |
 | `make hold-buffers` | the hold buffers of the final database by what they serve, and the modes and corners that need them |
+| `make hold-causes` | each hold-buffer chain's worst hold path at FF taken apart: hold time, clock skew, common-path credit, the path's own delay |
 | `make handoff` | GDS, LEF, late and early Liberty at SS, TT and FF, netlists, SPEF and SDC under `build/handoff/` |
 | `make handoff-check` | the Liberty models read back against the netlist with its SPEF at SS and FF, and the LEF held to the pin plan, the pin spacing rules and the power feed points |
 | `make four-state` | Icarus four-state simulation: no control output unknown after reset |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make vt-share` | SLVT share of the placed cells, at most 32% |
 | `scripts/unit_cells.sh` | cells by unit, as in `runs/cell_count.rst` |
+| `scripts/release_compare.py` | two signed-off builds side by side, as in `runs/t15_release.rst` |
 | `scripts/drc_windows.py` | distinct DRC windows that sign-off runs of one GDS reached, as in `runs/t8_rebuild_eco.rst` (run with `$PYTHON_EXE`, which has the `klayout` module) |
 
 Stages rerun when the content of their inputs changes, so `build/` may be kept between checkouts. The Makefile pins
@@ -83,8 +91,9 @@ their results only at the same count.
 
 ## Status
 
-Release 1.0, commit 1ee185a, signed off by run t12 from a clean checkout (`runs/t12_release.rst`). RTL freeze:
-commit b81be0e, the last that changed `rtl/`. No RTL change has been needed since.
+Release 1.1, commit e7a0785, signed off by run t15 from a clean checkout (`runs/t15_release.rst`). Release 1.0,
+commit 1ee185a, run t12 (`runs/t12_release.rst`). RTL freeze: commit b81be0e, the last that changed `rtl/`. No RTL
+change has been needed since, and release 1.1 changed no constraint, budget or limit.
 
 Closed: the RTL with its testbench, mutants, coverage and four-state reset simulation; the constraints of all four
 modes; the floorplan within the locked outline, the scan chains and the SLVT share; setup and hold in every mode at
@@ -92,18 +101,24 @@ SS, TT and FF, with hold at +10 ps or more for the NIC's top; the clock trees, c
 the routed layout with no overflow, no router violation and no DRC marker in the windows that were checked; LVS,
 equivalence and the RTL match of the final netlist, crossings, gate-level simulation; power and static IR drop on
 both workloads with the SRAMs at no less than the specification's figures; the scan flush, group skew and SLVT share
-on the final database; the hand-off views, read back against the netlist and the floorplan. The ECO of runs t10 and
-t11 and the hold-buffer classes are in `runs/t10_hold_margin.rst`.
+on the final database; the hand-off views, read back against the netlist and the floorplan. Release 1.1 closed the
+hold buffers at their causes: the cause of each class on release 1.0's database, the fixes and run t13 are in
+`runs/t13_hold_causes.rst`, and release 1.0 against 1.1 in `runs/t15_release.rst`.
 
 Open: nothing in `signoff/pending`. Weaknesses, listed rather than hidden:
 
-- Setup is thin at +6.8 ps at SS. The worst path runs from the register file's `rtt_high` to lane 2's write word.
+- The payload inputs still carry 664 hold buffers, one an input beside its HB4xp67 port buffer. Their need is the
+  0 ps minimum outside delay against a register clocked from a tree with no common path to the port: 16.5 ps of the
+  clock skew are the 5% derates, which no placement of the register removes. Moving the payload registers' clock
+  earlier would spend port-skew budget that the NIC's top sees, and was not done.
+- A tester program written for release 1.0's `scan_chains.txt` does not fit release 1.1: the chains hold the same
+  flops in another order.
 - The flow's hold repairs at the clock tree and global route read scan shift with both corners loaded, where the
-  shift clocks take the slow corner's latency at the fast one. Sorted by what they serve, only 40 of run t9's 4,056
-  hold buffers are needed by `shift` alone and no class exists because of that reading, so the repairs were left
-  as they are. The ECO's shift pass reads shift as sign-off does (`runs/t10_hold_margin.rst`).
+  shift clocks take the slow corner's latency at the fast one. The ECO's shift pass reads shift as sign-off does
+  (`runs/t10_hold_margin.rst`); in run t13 it added one buffer.
 - DRC ran on the deck's 49 windows in each run, and on 181 of the die's 242 windows in 17 draws on run t8's GDS.
-  About 50 of the 61 never drawn lie mostly over the SRAMs. Those were not checked.
+  About 50 of the 61 never drawn lie mostly over the SRAMs. Those were not checked, and the draws were not repeated
+  on release 1.1's GDS.
 - The scan flush runs eight random patterns, which compare most but not all captured values in each. The rest depend
   on SRAM outputs, which the scan sequence leaves unknown. Of twelve gates changed at random in run t9's final
   netlist, the patterns found eight, and four stayed masked under all eight (`doc/verification.rst`, Scan shift
