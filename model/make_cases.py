@@ -292,7 +292,7 @@ def freeze(case, blocker, settle_cycles):
 
 
 def register_reset():
-    case = Case("register_reset", "register reset values, ID, unlisted addresses, read-only registers")
+    case = Case("register_reset", "register reset values, ID, unlisted addresses, read-only registers, counter writes")
     expected = [
         (m.ID, m.ID_VALUE),
         (m.STATUS, 0),
@@ -323,9 +323,9 @@ def register_reset():
         case.write(address, 0x5A5A5A5A)
     case.expect_register(m.ID, m.ID_VALUE)
     case.expect_register(m.STATUS, 0)
-    case.expect_register(m.EVENT_COUNT, 0)
-    case.expect_register(m.GRANT_COUNT, 0)
-    case.expect_register(m.WAIT_COUNT, 0)
+    case.expect_register(m.EVENT_COUNT, 0x5A5A5A5A)
+    case.expect_register(m.GRANT_COUNT, 0x5A5A5A5A)
+    case.expect_register(m.WAIT_COUNT, 0x5A5A5A5A)
     case.expect_register(m.MBIST_RESULT, 0)
 
     initial = m.initial_rate(16000)
@@ -828,6 +828,80 @@ def s6_wrap():
     return case
 
 
+def counter_load():
+    case = Case("counter_load", "each counter loads a write and counts on from the written value")
+    start(case, k=1, quantum=100)
+    case.write(m.EVENT_COUNT, 1000)
+    case.expect_register(m.EVENT_COUNT, 1000)
+    for flow in (30, 31, 32, 33):
+        case.congestion(flow, m.ALPHA_DECAY)
+    case.rtt(34, 10)
+    case.rtt(35, 10)
+    case.wait(64)
+    case.expect_register(m.EVENT_COUNT, 1006)
+    case.write(m.EVENT_COUNT, 0)
+    case.expect_register(m.EVENT_COUNT, 0)
+    case.congestion(36, m.ALPHA_DECAY)
+    case.wait(64)
+    case.expect_register(m.EVENT_COUNT, 1)
+
+    case.write(m.GRANT_COUNT, 0x80000000)
+    case.expect_register(m.GRANT_COUNT, 0x80000000)
+    case.request(210, 300)
+    case.wait_grants(3)
+    case.expect_register(m.GRANT_COUNT, 0x80000003)
+
+    # the second request does not fit beside the first while the blocker holds the wheel
+    case.write(m.WAIT_COUNT, 0x12345678)
+    case.expect_register(m.WAIT_COUNT, 0x12345678)
+    freeze(case, 1019, 60)
+    case.request(211, 4194000)
+    case.request(211, 1000)
+    case.wait(200)
+    case.expect_register(m.WAIT_COUNT, 0x12345679)
+    case.write(m.WAIT_COUNT, 3)
+    case.expect_register(m.WAIT_COUNT, 3)
+    case.expect_register(m.GRANT_COUNT, 0x80000003)
+    return case
+
+
+def counter_saturation():
+    case = Case("counter_saturation", "each counter saturates at 0xFFFFFFFF, EVENT_COUNT also by more than one")
+    start(case, k=1, quantum=100)
+    case.write(m.EVENT_COUNT, 0xFFFFFFFA)
+    for flow in (40, 41, 42, 43):
+        case.congestion(flow, m.ALPHA_DECAY)
+    case.wait(64)
+    case.expect_register(m.EVENT_COUNT, 0xFFFFFFFE)
+    case.rtt(44, 10)
+    case.rtt(45, 10)
+    case.wait(64)
+    case.expect_register(m.EVENT_COUNT, 0xFFFFFFFF)
+    case.write(m.EVENT_COUNT, 0xFFFFFFFC)
+    for flow in (40, 41, 42, 43, 44, 45, 46, 47):
+        case.congestion(flow, m.ALPHA_DECAY)
+    case.wait(64)
+    case.expect_register(m.EVENT_COUNT, 0xFFFFFFFF)
+
+    case.write(m.GRANT_COUNT, 0xFFFFFFFE)
+    case.request(220, 400)
+    case.wait_grants(4)
+    case.expect_register(m.GRANT_COUNT, 0xFFFFFFFF)
+    case.write(m.GRANT_COUNT, 0xFFFFFFFF)
+    case.request(221, 100)
+    case.wait_grants(1)
+    case.expect_register(m.GRANT_COUNT, 0xFFFFFFFF)
+
+    case.write(m.WAIT_COUNT, 0xFFFFFFFF)
+    freeze(case, 1018, 60)
+    case.request(222, 4194000)
+    case.request(222, 1000)
+    case.wait(200)
+    case.expect_register(m.WAIT_COUNT, 0xFFFFFFFF)
+    case.expect_register(m.EVENT_COUNT, 0xFFFFFFFF)
+    return case
+
+
 CASES = [
     register_reset,
     register_limits,
@@ -846,6 +920,8 @@ CASES = [
     s2_idle_requests,
     s3_pending_room,
     s4_slot_change,
+    counter_load,
+    counter_saturation,
     s6_wrap,
 ]
 

@@ -12,6 +12,7 @@ GAP_MAX = 511
 HOLD_ENTRIES = 8
 GRANT_QUEUE_ENTRIES = 4
 ADVANCE_LIMIT = 511
+COUNT_MAX = 0xFFFFFFFF
 
 # REGISTER ADDRESSES
 ID = 0x00
@@ -62,6 +63,7 @@ FIELD_MASKS = {
 }
 
 SHIFT_REGISTERS = (SLOT_SHIFT, ALPHA_SHIFT, MD_SHIFT, GRAD_SHIFT)
+COUNTERS = (EVENT_COUNT, GRANT_COUNT, WAIT_COUNT)
 
 # CONGESTION NOTIFICATION TYPES
 CONGESTED = 0
@@ -180,6 +182,17 @@ def flow_word(link, amount):
     return link | (amount << 10)
 
 
+# COUNTERS
+# The value after one core clock edge. A write replaces the count and drops the increment of its own cycle, and the
+# core reset clears the counter over both a write and saturation.
+def next_count(count, increment, written=None, reset=False):
+    if reset:
+        return 0
+    if written is not None:
+        return written & COUNT_MAX
+    return min(count + increment, COUNT_MAX)
+
+
 # BLOCK AT THE PORTS
 #
 # A transaction-level model of the block with every latency that the interface note leaves free drawn from its
@@ -245,9 +258,12 @@ class Block:
         self.window_flow = 0
         self.window_high_staged = 0
         self.window_high_kept = 0
-        self.event_count = 0
-        self.grant_count = 0
-        self.wait_count = 0
+
+        # The increment counted in a cycle is added at the edge that ends the next cycle.
+        self.counts = dict.fromkeys(COUNTERS, 0)
+        self.increments = dict.fromkeys(COUNTERS, 0)
+        self.counted = dict.fromkeys(COUNTERS, 0)
+        self.counter_writes = {}
 
         self.transfers = []
 
@@ -286,6 +302,8 @@ class Block:
             self.window_high_staged = data
         elif address == WINDOW_RATE_LOW:
             self.rates[self.window_flow] = (self.window_high_staged << 32) | data
+        elif address in COUNTERS:
+            self.counter_writes[address] = data & COUNT_MAX
 
     def read_register(self, address):
         if address == ID:
@@ -295,12 +313,8 @@ class Block:
             return int(pending) << 1
         if address in FIELD_MASKS:
             return self.registers[address]
-        if address == EVENT_COUNT:
-            return self.event_count & 0xFFFFFFFF
-        if address == GRANT_COUNT:
-            return self.grant_count & 0xFFFFFFFF
-        if address == WAIT_COUNT:
-            return self.wait_count & 0xFFFFFFFF
+        if address in COUNTERS:
+            return self.counts[address]
         if address == NOW:
             return self.now
         if address == WINDOW_FLOW:
@@ -339,6 +353,7 @@ class Block:
         self.advance(t)
         self.pop(t)
         self.apply_changes(t)
+        self.count_edge()
 
     def transfer(self, t):
         if not self.popped or not self.grant_ready:
@@ -349,7 +364,7 @@ class Block:
         self.popped.popleft()
         self.last_transfer = t
         self.advances_since_grant = 0
-        self.grant_count += 1
+        self.counted[GRANT_COUNT] += 1
         self.transfers.append((t, grant))
 
     def write_back(self, t):
@@ -382,7 +397,7 @@ class Block:
                 self.rates[flow] = apply_congestion(self.rates[flow], value, self.registers)
             else:
                 self.rates[flow] = apply_rtt(self.rates[flow], value, self.registers)
-            self.event_count += 1
+            self.counted[EVENT_COUNT] += 1
             self.lane_free[lane] = t + 2
 
     def run_requests(self, t):
@@ -399,7 +414,7 @@ class Block:
         if self.queued[flow]:
             if not self.add_bytes(flow, amount):
                 if not waited:
-                    self.wait_count += 1
+                    self.counted[WAIT_COUNT] += 1
                     request[3] = True
                 return
         else:
@@ -462,6 +477,15 @@ class Block:
         self.popped.append((valid, Grant(flow, amount, gap, 1 << self.k)))
         self.writes.append((write, flow, gap))
         self.next_pop = t + self.timing.latency(*self.timing.pop_spacing)
+
+    # Up to four lanes apply an event in one cycle, so EVENT_COUNT can add four at one edge.
+    def count_edge(self, reset=False):
+        for address in COUNTERS:
+            written = self.counter_writes.get(address)
+            self.counts[address] = next_count(self.counts[address], self.increments[address], written, reset)
+            self.increments[address] = 0 if reset else self.counted[address]
+            self.counted[address] = 0
+        self.counter_writes = {}
 
     def change_allowed(self):
         if self.queued_count or self.requests or self.hold or self.popped:

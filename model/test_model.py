@@ -94,6 +94,84 @@ def test_register_limits():
     assert m.clamp_register(m.MAX_RATE, 0) == 0
 
 
+# COUNTERS
+def test_count_saturates():
+    assert m.next_count(0xFFFFFFFE, 1) == 0xFFFFFFFF
+    assert m.next_count(0xFFFFFFFE, 2) == 0xFFFFFFFF
+    assert m.next_count(0xFFFFFFFC, 4) == 0xFFFFFFFF
+    assert m.next_count(0xFFFFFFFB, 4) == 0xFFFFFFFF
+    assert m.next_count(0xFFFFFFFA, 4) == 0xFFFFFFFE
+    assert m.next_count(0xFFFFFFFF, 0) == 0xFFFFFFFF
+    assert m.next_count(0xFFFFFFFF, 4) == 0xFFFFFFFF
+
+
+def test_count_write_and_reset():
+    assert m.next_count(5, 3, written=100) == 100
+    assert m.next_count(0xFFFFFFFF, 4, written=0) == 0
+    assert m.next_count(0, 4, written=0xFFFFFFFF) == 0xFFFFFFFF
+    assert m.next_count(0, 0, written=0x1_2345_6789) == 0x2345_6789
+    assert m.next_count(0xFFFFFFFF, 1, reset=True) == 0
+    assert m.next_count(5, 1, written=7, reset=True) == 0
+
+
+# Events that reach their lanes together, so four lanes apply in one cycle.
+class TogetherTiming(m.Timing):
+    event_latency = (3, 3)
+
+
+def four_events(block, start, write_cycle=None, value=0):
+    for flow in range(4):
+        block.accept_event(start, flow, "cn", m.ALPHA_DECAY)
+    for t in range(start, start + 12):
+        if t == write_cycle:
+            block.write_register(m.EVENT_COUNT, value)
+        block.step(t)
+    return block.read_register(m.EVENT_COUNT)
+
+
+def test_four_events_in_one_edge():
+    block = m.Block(TogetherTiming(1))
+    block.write_register(m.EVENT_COUNT, 0xFFFFFFF0)
+    block.step(0)
+    for flow in range(4):
+        block.accept_event(1, flow, "cn", m.ALPHA_DECAY)
+    seen = []
+    for t in range(1, 10):
+        block.step(t)
+        seen.append(block.read_register(m.EVENT_COUNT))
+    assert seen == [0xFFFFFFF0] * 4 + [0xFFFFFFF4] * 5
+    block.write_register(m.EVENT_COUNT, 0xFFFFFFFC)
+    assert four_events(block, 10) == 0xFFFFFFFF
+
+
+# The lanes apply at start + 3, so that increment belongs to cycle start + 4.
+def test_write_drops_the_increment_of_its_cycle():
+    start = 20
+    assert four_events(m.Block(TogetherTiming(1)), start, start + 3, 100) == 104
+    assert four_events(m.Block(TogetherTiming(1)), start, start + 4, 100) == 100
+    assert four_events(m.Block(TogetherTiming(1)), start, start + 5, 100) == 100
+
+
+def test_reset_over_write_and_saturation():
+    block = m.Block(m.Timing(1))
+    block.write_register(m.GRANT_COUNT, 0xFFFFFFFF)
+    block.step(0)
+    block.counted[m.GRANT_COUNT] = 1
+    block.write_register(m.WAIT_COUNT, 9)
+    block.count_edge(reset=True)
+    assert [block.read_register(address) for address in m.COUNTERS] == [0, 0, 0]
+    block.count_edge()
+    assert block.read_register(m.GRANT_COUNT) == 0
+
+
+def test_counter_reads_keep_the_count():
+    block = m.Block(m.Timing(1))
+    block.write_register(m.WAIT_COUNT, 0xABCD)
+    block.step(0)
+    assert block.read_register(m.WAIT_COUNT) == 0xABCD
+    assert block.read_register(m.WAIT_COUNT) == 0xABCD
+
+
 # FAULTS THAT THE CASES MUST CATCH
 class AdvanceFromAdvanceOnly(m.Block):
     def advance_allowed(self, t):
@@ -165,6 +243,30 @@ class NominalTiming(m.Timing):
     pop_spacing = (2, 2)
 
 
+# Release 1.1's counters ignore writes and wrap.
+class CountersReadOnly(m.Block):
+    def write_register(self, address, data):
+        if address not in m.COUNTERS:
+            super().write_register(address, data)
+
+    def count_edge(self, reset=False):
+        for address in m.COUNTERS:
+            self.counts[address] = (self.counts[address] + self.increments[address]) & m.COUNT_MAX
+            self.increments[address] = self.counted[address]
+            self.counted[address] = 0
+
+
+class CountersWrap(m.Block):
+    def count_edge(self, reset=False):
+        for address in m.COUNTERS:
+            written = self.counter_writes.get(address)
+            count = self.counts[address] + self.increments[address]
+            self.counts[address] = written if written is not None else count & m.COUNT_MAX
+            self.increments[address] = self.counted[address]
+            self.counted[address] = 0
+        self.counter_writes = {}
+
+
 class EventLostInHold(m.Block):
     def event_waits(self, flow):
         if flow in self.hold:
@@ -183,6 +285,9 @@ FAULTS = [
     (SlotChangeAtOnce, make_cases.s4_slot_change),
     (AheadWithoutWrap, make_cases.s6_wrap),
     (AheadSigned, make_cases.s6_wrap),
+    (CountersReadOnly, make_cases.register_reset),
+    (CountersReadOnly, make_cases.counter_load),
+    (CountersWrap, make_cases.counter_saturation),
 ]
 
 

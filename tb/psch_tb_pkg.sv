@@ -6,6 +6,7 @@ package psch_tb_pkg;
   localparam int PAYLOAD_BITS = 544;
   localparam longint SLOT_MASK = 64'h3F_FFFF;
   localparam int BYTES_MAX = 4194303;
+  localparam longint COUNT_MAX = 64'hFFFF_FFFF;
 
   // REGISTER ADDRESSES
   localparam logic [7:0] REG_ID = 8'h00;
@@ -80,6 +81,7 @@ package psch_tb_pkg;
       REG_NOW: value = data[21:0];
       REG_WINDOW_FLOW: value = data[9:0];
       REG_WINDOW_RATE_HIGH, REG_WINDOW_RATE_LOW: value = data;
+      REG_EVENT_COUNT, REG_GRANT_COUNT, REG_WAIT_COUNT: value = data;
       default: value = -1;
     endcase
     return longint'(value);
@@ -88,6 +90,11 @@ package psch_tb_pkg;
   function automatic bit is_parameter(logic [7:0] address);
     return address inside {REG_MIN_RATE, REG_MAX_RATE, REG_AI_STEP, REG_ALPHA_SHIFT, REG_RTT_HIGH, REG_MD_SHIFT,
                            REG_GRAD_SHIFT};
+  endfunction
+
+  // A counter holds its written value plus what it counted since, and stops at the top.
+  function automatic longint saturated(longint value);
+    return value > COUNT_MAX ? COUNT_MAX : value;
   endfunction
 
   function automatic params_t write_param(params_t p, logic [7:0] address, logic [31:0] data);
