@@ -123,64 +123,6 @@ eco-steps:
 		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_hold run
 	$(ORFS_ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
-# COUNTERS ECO: PATCHED COPY AND ITS SYNTHESIS
-# Release 1.1's sources stay as they are. The patches in eco/counters apply to a copy of rtl, tb, model, tests and
-# design.json, whose synthesis in the flow variant counters is the netlist that equivalence compares with.
-COUNTERS_VARIANT = counters
-COUNTERS_COPY    = build/eco/counters
-COUNTERS_RESULTS = $(FLOW_WORK)/results/asap7/psch/$(COUNTERS_VARIANT)
-
-.PHONY: counters-copy counters-synth counters-count
-
-counters-copy:
-	$(PYTHON) scripts/eco_copy.py --patches eco/counters --out $(COUNTERS_COPY)
-
-counters-synth: counters-copy
-	$(MAKE) --no-print-directory synth FLOW_VARIANT=$(COUNTERS_VARIANT) RTL_FILELIST=$(CURDIR)/$(COUNTERS_COPY)/rtl/files.f
-
-# The change's cells, by unit with the hierarchy kept and in the flow's flat synthesis, against release 1.1's.
-counters-count: counters-synth
-	mkdir -p build/eco/count
-	FLOW_HOME=$(FLOW_HOME) scripts/unit_cells.sh --out build/eco/count/release > build/eco/count/release.txt
-	FLOW_HOME=$(FLOW_HOME) scripts/unit_cells.sh --rtl $(COUNTERS_COPY)/rtl --out build/eco/count/patched \
-		> build/eco/count/patched.txt
-	$(PYTHON) scripts/eco_count.py --release-netlist $(FLOW_RESULTS)/1_2_yosys.v \
-		--patched-netlist $(COUNTERS_RESULTS)/1_2_yosys.v --release-units build/eco/count/release.txt \
-		--patched-units build/eco/count/patched.txt | tee build/eco/count/report.txt
-
-# COUNTERS ECO ON THE RELEASED DATABASE
-# flow/eco_counters.tcl adds the counters' write and saturation logic to the timing ECO's routed database before
-# its fill, with every start cell held, repairs the changed cone with new buffers and the ECO's own cells, hold to
-# the release's 10 ps margin, and routes the nets that changed. A second pass times the result on an extraction of
-# its own wires and mends it again. The flow's fill, final and GDS steps then run in the variant counters, beside
-# the patched copy's synthesis.
-COUNTERS_SETTINGS = PSCH_COUNTERS_SETUP_ITERATIONS=100 PSCH_COUNTERS_SETUP_MARGIN=5 PSCH_COUNTERS_HOLD_MARGIN=10
-ORFS_COUNTERS     = $(subst NUM_CORES=$(NUM_CORES),NUM_CORES=$(ECO_CORES),\
-	$(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(COUNTERS_VARIANT),$(ORFS)))
-
-.PHONY: counters-layout counters-layout-steps
-
-counters-layout: eco
-	$(STAGE) --stage counters --after eco --result $(COUNTERS_RESULTS)/6_final.gds \
-		--settings "$(COUNTERS_SETTINGS) ECO_CORES=$(ECO_CORES)" \
-		--inputs flow/eco_extract.tcl flow/eco_counters.tcl flow/hold_cells.tcl $(wildcard eco/counters/*.patch) -- \
-		$(MAKE) --no-print-directory counters-layout-steps
-
-counters-layout-steps:
-	mkdir -p $(COUNTERS_RESULTS)
-	rm -f $(COUNTERS_RESULTS)/5_* $(COUNTERS_RESULTS)/6_*
-	cp $(ECO_RESULTS)/5_2_route.odb $(ECO_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/scan_chains.txt \
-		$(ECO_RESULTS)/psch_floorplan.mk $(COUNTERS_RESULTS)/
-	$(ORFS_COUNTERS) PSCH_ECO_SPEF=5_2_counters_input.spef RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
-		RUN_LOG_NAME_STEM=5_2_counters_extract run
-	$(ORFS_COUNTERS) $(COUNTERS_SETTINGS) PSCH_COUNTERS_SPEF=5_2_counters_input.spef \
-		RUN_SCRIPT=$(CURDIR)/flow/eco_counters.tcl RUN_LOG_NAME_STEM=5_2_counters run
-	$(ORFS_COUNTERS) PSCH_ECO_SPEF=5_2_counters_check_input.spef RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
-		RUN_LOG_NAME_STEM=5_2_counters_check_extract run
-	$(ORFS_COUNTERS) $(COUNTERS_SETTINGS) PSCH_COUNTERS_PASS=check PSCH_COUNTERS_SPEF=5_2_counters_check_input.spef \
-		RUN_SCRIPT=$(CURDIR)/flow/eco_counters.tcl RUN_LOG_NAME_STEM=5_2_counters_check run
-	$(ORFS_COUNTERS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
-
 # PHYSICAL FLOW CHECKS AND VIEWS
 FLOW_SETTINGS = MAX_ROUTING_LAYER MACRO_ROWS_HALO_X
 SCAN_CHECK   ?= --scan
@@ -212,21 +154,6 @@ layout-image:
 	openroad -exit -no_init -no_splash $(FLOW_RESULTS)/write_def.tcl
 	$(PYTHON_EXE) scripts/layout_image.py $(FLOW_RESULTS)/$(LAYOUT_STAGE).def $(LAYOUT_IMAGE) \
 		--hide M5,M6,M7,M8,M9,V4,V5,V6,V7,V8 \
-		$(addprefix --lef ,$(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
-			$(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_LEF)/fakeram_256x64.lef \
-			$(PLATFORM_LEF)/fakeram7_256x32.lef)
-
-# The counters ECO's final layout with its cells in red, the power mesh above M4 left out.
-COUNTERS_IMAGE ?= $(FLOW_WORK)/counters_6_final.png
-
-.PHONY: counters-image
-
-counters-image:
-	env PSCH_MARK_ODB=$(COUNTERS_RESULTS)/6_final.odb PSCH_MARK_CELLS=$(COUNTERS_RESULTS)/5_2_counters_cells.txt \
-		PSCH_MARK_OUT=$(COUNTERS_RESULTS)/counters_marks.txt PSCH_MARK_DEF=$(COUNTERS_RESULTS)/6_final_marks.def \
-		openroad -exit -no_init -no_splash flow/eco_marks.tcl
-	$(PYTHON_EXE) scripts/layout_image.py $(COUNTERS_RESULTS)/6_final_marks.def $(COUNTERS_IMAGE) \
-		--mark $(COUNTERS_RESULTS)/counters_marks.txt --hide M5,M6,M7,M8,M9,V4,V5,V6,V7,V8 \
 		$(addprefix --lef ,$(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
 			$(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_LEF)/fakeram_256x64.lef \
 			$(PLATFORM_LEF)/fakeram7_256x32.lef)
@@ -291,7 +218,7 @@ FINAL_VARIANT ?= eco
 FINAL_RESULTS  = $(FLOW_WORK)/results/asap7/psch/$(FINAL_VARIANT)
 FINAL_DB       = $(FINAL_RESULTS)/6_final.odb
 FINAL_STAGE    = $(if $(filter eco,$(FINAL_VARIANT)),eco,final)
-# Where the runs and the project's checks write; the counters ECO's sign-off sets its own.
+# Where the runs and the project's checks write
 SHIFT_CONFIG  ?= signoff/psch_shift.toml
 SIGNOFF_RUN   ?= build/signoff/psch
 SHIFT_RUN     ?= build/signoff/psch-shift
@@ -299,16 +226,8 @@ CHECKS_OUT    ?= build
 
 .PHONY: signoff signoff-release signoff-command signoff-shift signoff-scripts
 
-# Release 1.1's sign-off and the counters ECO with its sign-off run side by side, each with a log of its own.
 signoff: $(FINAL_STAGE)
-	mkdir -p build/signoff
-	$(MAKE) --no-print-directory signoff-release > build/signoff/release.log 2>&1 & release=$$!; \
-	$(MAKE) --no-print-directory signoff-counters > build/signoff/counters.log 2>&1 & counters=$$!; \
-	status=0; \
-	wait $$release || { status=1; echo "make signoff: release 1.1's sign-off failed"; }; \
-	wait $$counters || { status=1; echo "make signoff: the counters ECO's sign-off failed"; }; \
-	grep -h "^SIGNOFF\|FAIL" build/signoff/release.log build/signoff/counters.log; \
-	exit $$status
+	$(MAKE) --no-print-directory signoff-release
 
 signoff-release:
 	status=0; \
@@ -333,32 +252,6 @@ signoff-scripts:
 	$(MAKE) macro-power || status=1; \
 	$(MAKE) hold-buffers || status=1; \
 	$(MAKE) hold-causes || status=1; \
-	exit $$status
-
-# COUNTERS ECO SIGN-OFF
-# Both workloads in full on the ECO's layout, then the project's checks on it: the scan flush keeps the released
-# chain order and predicts the capture from the patched synthesis, and the four-state simulation runs the
-# patched RTL.
-COUNTERS_SIGNOFF_RUN = build/signoff/psch-counters
-COUNTERS_SHIFT_RUN   = build/signoff/psch-counters-shift
-COUNTERS_CHECKS      = SIGNOFF_CONFIG=signoff/psch_counters.toml SIGNOFF_RUN=$(COUNTERS_SIGNOFF_RUN) \
-	SHIFT_CONFIG=signoff/psch_counters_shift.toml SHIFT_RUN=$(COUNTERS_SHIFT_RUN) FINAL_VARIANT=$(COUNTERS_VARIANT) \
-	CHECKS_OUT=build/counters SCAN_REFERENCE=$(COUNTERS_RESULTS)/1_2_yosys.v FOURSTATE_RTL=$(COUNTERS_COPY)/rtl \
-	FLOORPLAN_PLACED=$(COUNTERS_RESULTS)/6_final.odb
-
-.PHONY: signoff-counters
-
-signoff-counters: counters-layout counters-synth
-	mkdir -p build/signoff
-	signoff run signoff/psch_counters.toml --out $(COUNTERS_SIGNOFF_RUN) > build/signoff/psch-counters.log 2>&1 & \
-		functional=$$!; \
-	signoff run signoff/psch_counters_shift.toml --out $(COUNTERS_SHIFT_RUN) > build/signoff/psch-counters-shift.log \
-		2>&1 & shift=$$!; \
-	status=0; \
-	wait $$functional || status=1; \
-	wait $$shift || status=1; \
-	cat build/signoff/psch-counters.log build/signoff/psch-counters-shift.log; \
-	$(MAKE) signoff-scripts $(COUNTERS_CHECKS) || status=1; \
 	exit $$status
 
 # SRAM POWER AGAINST THE SPECIFICATION
@@ -404,13 +297,11 @@ group-skew:
 
 # HAND-OFF VIEWS
 # Parasitics come from the sign-off run's own extraction.
-# Release 1.2's views are the counters ECO's; HANDOFF_VARIANT=eco and HANDOFF_SIGNOFF=build/signoff/psch write
-# release 1.1's.
 HANDOFF_OUT     ?= build/handoff
-HANDOFF_VARIANT ?= $(COUNTERS_VARIANT)
-HANDOFF_SIGNOFF ?= $(COUNTERS_SIGNOFF_RUN)
+HANDOFF_VARIANT ?= $(FINAL_VARIANT)
+HANDOFF_SIGNOFF ?= $(SIGNOFF_RUN)
 
-handoff: $(if $(filter $(COUNTERS_VARIANT),$(HANDOFF_VARIANT)),counters-layout,$(FINAL_STAGE))
+handoff: $(FINAL_STAGE)
 	scripts/handoff.sh --results $(FLOW_WORK)/results/asap7/psch/$(HANDOFF_VARIANT) --stage 6_final \
 		--out $(HANDOFF_OUT) --signoff $(HANDOFF_SIGNOFF)
 

@@ -30,19 +30,11 @@ signoff_partial() {
   [ "$status" -eq 0 ] && tail -1 "$log" | grep -q "^SIGNOFF PARTIAL"
 }
 
-# The counters ECO's bench runs on the patched copy of the RTL, bench, model and cases.
-counters_bench() {
-  make counters-copy &&
-    signoff_partial build/ci/counters-bench.log run signoff/psch_counters.toml --only lock,design,bench \
-      --out build/ci/counters-bench
-}
-
 mkdir -p build/ci
 
 run_check model make model-test
 run_check four-state make four-state
 run_check bench signoff_partial build/ci/bench.log run signoff/psch.toml --only lock,design,bench,mutants,coverage --out build/ci/bench
-run_check counters-bench counters_bench
 run_check place make place
 run_check early signoff_partial build/ci/early.log run signoff/psch.toml --early build/flow/results/asap7/psch/base/3_3_place_gp.odb --out build/ci/early
 run_check floorplan make check-floorplan
