@@ -167,6 +167,12 @@ The congested update uses ``alpha`` from before the event, and the result fits i
 After every other event, ``rc`` and ``rt`` are clamped: a value below ``MIN_RATE`` becomes ``MIN_RATE``, and then a value
 above ``MAX_RATE`` becomes ``MAX_RATE``. The clamp uses the registers' values when the event is computed.
 
+An accepted event waits in its lane for the events ahead of it, for a read slot of its rate bank that no pop and no
+register access takes, and, while its flow is between a pop and the reinsertion, for the reinsertion write (at most
+12 cycles after the pop without bank contention), after which it is applied before the flow's next rate read. Pops
+take a lane's read slots for at most two cycles per flow queued in the current slot, after which the wheel pauses
+for at least W cycles, and a register access takes one read slot.
+
 Grant size and gap
 ------------------
 
@@ -215,16 +221,19 @@ t is the cycle of the grant transfer. Because g is at least the exact gap, the f
 is the one that the wheel read for that grant, which lies between the flow's rate at the pop and its rate at the
 reinsertion write, because updates of the flow wait between them.
 
-Request rate. The wheel takes one request at a time, 10 to 18 cycles each. While the wheel is backlogged, each
-request costs one pop. Requests are not a throughput path of the block.
+Request rate. The wheel takes one request at a time. A request for a queued flow takes one list operation, which
+reads and updates the flow word, and a request for an idle flow takes a second one, which inserts the flow. While
+the wheel is backlogged, each list operation costs one pop, so a request for a queued flow costs one pop and a
+request for an idle flow two. Requests are not a throughput path of the block.
 
 Latency. Without bank contention, a popped flow is reinserted at most 12 cycles after its pop. A grant appears on
 the port at most 8 cycles after its pop while ``grant_ready`` is high. ``now`` is held while a grant waits, so a grant
 that waits on ``grant_ready`` delays every later grant and does not shorten any gap.
 
 Slot width change. A write to ``SLOT_SHIFT`` that changes k does not take effect at once, and one that leaves k
-unchanged has no effect. ``txr_ready`` falls, the wheel drains, and the new value is applied when no flow is queued,
-no request is held, no popped grant waits, and ``now`` has advanced 511 times since the last grant transfer. ``STATUS`` bit 1 is high meanwhile. Every paced slot is then in the past, so no
+unchanged has no effect. ``txr_ready`` falls, and the wheel takes the requests already accepted and drains at the old
+width. The new value is applied when the request queue is empty, no flow is queued, no request is held, no popped
+grant waits, and ``now`` has advanced 511 times since the last grant transfer. ``STATUS`` bit 1 is high meanwhile. Every paced slot is then in the past, so no
 flow is released early by the shorter slot. After a reset the count starts at 511, so the first write takes effect
 at once. A write to ``NOW`` is deferred in the same way and then loads the slot counter, which lets a test start near
 the counter's wrap. When both are pending they are applied together.
@@ -242,10 +251,12 @@ Requests that meet
    * - events of one flow in different cycles
      - applied in arrival order, each on the result of the one before
    * - rate event for a flow between its pop and its reinsertion
-     - the event waits in its lane until the reinsertion is written, and applies to the next grant
+     - the event waits in its lane until the reinsertion is written, is applied before the flow's next rate read,
+       and applies to the next grant
    * - transmit request for a flow between its pop and its reinsertion
-     - the request waits at the head of the request queue until the reinsertion is written; its bytes are added to
-       what the grant left, or, if the flow went idle, the flow is inserted as an idle flow
+     - the request waits at the head of the request queue until the reinsertion is written, and the flow is not
+       popped again before the request has read its flow word. Its bytes are added to what the grant left, or, if
+       the flow went idle, the flow is inserted as an idle flow
    * - two requests for one flow
      - applied in arrival order
    * - two reinsertions into one slot

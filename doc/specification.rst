@@ -110,7 +110,7 @@ the forward stage gives every access the newest word. The flow compare is regist
 is a single mux level behind the SRAM's output.
 
 A read slot goes to a register access that has waited 8 cycles first, then to the wheel, then to the lane's next
-event, then to any register access. The lane raises ``window_rate_urgent`` for its banks one cycle before such an
+event, then to any register access. The lane raises ``read_slot_claim`` for its banks one cycle before such an
 access is due, and the wheel registers it and does not start a pop in that read slot if the head flow lies in a
 flagged bank. The pop then waits for the next read slot. A lane reads one of its banks per slot, so a lane that owns
 two banks flags both. The wheel's rate read returns the forwarded current rate in cycle t + 2. A register read returns
@@ -119,7 +119,10 @@ every cycle writes the next row.
 
 An event whose flow is in the wheel's hold list waits at the head of its queue. The wheel enters a flow in the list
 in the cycle after its rate read and removes it once the flow's reinsertion or idle word has been written to the
-flow bank's write buffer.
+flow bank's write buffer. The flow can then become the current head and be popped in the next read slot, so an
+event that has waited for the hold list raises ``read_slot_claim`` as well, from the cycle in which its flow leaves
+the list until it is taken. Its read comes before the flow's next rate read, which takes the new rate through the
+forward stage.
 
 Timer wheel
 -----------
@@ -135,7 +138,10 @@ The wheel is built from four parts that run side by side.
 - **List engine.** One list operation every two cycles: a reinsertion, an idle write, or a request. A request first
   reads the flow word. An insertion reads the target slot's word, then the old tail's flow word, then writes the
   old tail's word with the new link, the inserted flow's word and the slot's new word. Reinsertions go before
-  requests, but a request that has waited for two reinsertions goes next.
+  requests. A request that has seen two reinsertions go first holds back one pop and takes the gap that the
+  missing reinsertion leaves about six cycles later. It holds back no other pop until that gap has passed, so
+  each list operation of a request costs one pop while the wheel is backlogged. The insertion that follows the
+  read of an idle flow holds back its pop at once.
 - **Advance.** When the advance rule holds, the list engine stops taking new operations, the operations in flight
   finish, the new current slot's word is read into the registers, and the bank word of that slot is cleared.
 
@@ -144,17 +150,24 @@ bucket bank. When an insertion targets the slot of the operation just before it,
 from a register instead of the bank. Flow banks serve the pop first, then list engine reads, then register reads,
 except that a register read that has waited 8 cycles goes ahead of the list engine. Writes wait in a four-entry
 buffer per flow bank and drain into idle cycles. Every flow-word read compares its address with the buffer and the
-list engine's words in flight and takes the newest.
+list engine's words in flight and takes the newest. A request read shares its cycle with the tail read of the
+insertion before it, and takes the same bank only when that tail's word is written in the cycle before, since the
+tail read is then served from the buffer.
 
-A request for a flow that is in the hold list, or that is the current head, waits. The list engine checks this again
-when it writes the request's result, and if the flow was popped meanwhile, it drops that result and retries the
-request.
+A request for a flow that is in the hold list waits. The wheel does not pop a flow whose request waits to read its
+flow word, so that a flow that is popped again as soon as it is reinserted cannot hold its request back for ever.
+The pop decision is registered, so a request also waits when its flow is the current head and its pop was decided
+before the request arrived. The list engine checks the hold list again when it writes the request's result, and if
+the flow was popped meanwhile, it drops that result and retries the request.
 
 The wheel uses the spare bit 31 of a slot word as an occupied flag. A rate of 0, which only a register write of a
 rate word can store, is taken as 1 by the wheel.
 
-The wheel counts queued flows. A slot width change is applied when that count is zero, the request queue and list
-engine are idle, and a 9-bit counter of advances since the last grant transfer has reached 511.
+The wheel counts queued flows. The wheel keeps taking requests while a slot width or ``NOW``
+change is pending. The change is applied when that count is zero, the list engine is idle, the request queue is
+empty, and a 9-bit counter of advances since the last grant transfer has reached 511. The intake drops a zero-byte
+request at its queue head in one cycle, so the wheel takes the queue as empty once ``request_valid`` has been low for
+four cycles, the queue's depth, with the change pending.
 
 Invariants, checked by assertions in the RTL:
 
@@ -227,10 +240,11 @@ All signals are on ``clk`` unless noted. A pulse is high for one cycle.
      - valid/ready; zero-byte requests are dropped in the intake
    * - ``u_wheel`` to lanes, per bank b
      - ``rate_read[b]``, ``rate_row[b][7:0]``; back: ``rate_valid[b]``, ``rate_current[b][13:0]``,
-       ``window_rate_urgent[b]``
+       ``read_slot_claim[b]``
      - ``rate_read`` only when ``slot_phase`` is 1, and never in a cycle that follows one with
-       ``window_rate_urgent[b]`` high, served at once; ``rate_valid`` two cycles later; ``window_rate_urgent`` rises
-       one cycle before a register access of the lane has waited 8 cycles and falls once the access has its read slot
+       ``read_slot_claim[b]`` high, served at once; ``rate_valid`` two cycles later; ``read_slot_claim`` rises
+       one cycle before a register access of the lane has waited 8 cycles and falls once the access has its read
+       slot, and is high while an event that waited for the hold list waits for its read slot
    * - ``u_wheel`` to lanes
      - ``hold_valid[7:0]``, ``hold_flow[7:0][9:0]``
      - the hold list

@@ -339,8 +339,8 @@ module psch
   logic [LANES-1:0][BANKS-1:0][RATE_BITS-1:0] lane_rate_current;
   logic [LANES-1:0][BANKS-1:0] lane_window_done;
   logic [LANES-1:0][BANKS-1:0][RATE_WORD_BITS-1:0] lane_window_rdata;
-  logic [LANES-1:0][BANKS-1:0] lane_window_urgent;
-  logic [BANKS-1:0] window_rate_urgent;
+  logic [LANES-1:0][BANKS-1:0] lane_read_slot_claim;
+  logic [BANKS-1:0] read_slot_claim;
   logic [BANKS-1:0][RATE_WORD_BITS-1:0] rate_bank_rdata;
 
   for (genvar l = 0; l < LANES; l++) begin : gen_lane
@@ -384,7 +384,7 @@ module psch
       .window_rate_wdata   (window_rate_wdata),
       .window_rate_done    (lane_window_done[l]),
       .window_rate_rdata   (lane_window_rdata[l]),
-      .window_rate_urgent  (lane_window_urgent[l]),
+      .read_slot_claim     (lane_read_slot_claim[l]),
       .min_rate            (min_rate),
       .max_rate            (max_rate),
       .ai_step             (ai_step),
@@ -404,7 +404,7 @@ module psch
     assign rate_current[b] = lane_rate_current[OWNER][b];
     assign window_rate_done[b] = lane_window_done[OWNER][b];
     assign window_rate_rdata[b] = lane_window_rdata[OWNER][b];
-    assign window_rate_urgent[b] = lane_window_urgent[OWNER][b];
+    assign read_slot_claim[b] = lane_read_slot_claim[OWNER][b];
 
     psch_sram_256x64 u_rate_bank (
       .clk          (group_clock[b < BANKS / 2 ? WEST : EAST]),
@@ -455,7 +455,7 @@ module psch
     .rate_row            (rate_row),
     .rate_valid          (rate_valid),
     .rate_current        (rate_current),
-    .window_rate_urgent  (window_rate_urgent),
+    .read_slot_claim     (read_slot_claim),
     .hold_valid          (hold_valid),
     .hold_flow           (hold_flow),
     .grant_valid         (grant_valid),

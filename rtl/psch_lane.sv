@@ -43,7 +43,7 @@ module psch_lane
   input  logic [RATE_WORD_BITS-1:0] window_rate_wdata,
   output logic [BANKS-1:0] window_rate_done,
   output logic [BANKS-1:0][RATE_WORD_BITS-1:0] window_rate_rdata,
-  output logic [BANKS-1:0] window_rate_urgent,
+  output logic [BANKS-1:0] read_slot_claim,
 
   // PARAMETERS
   input  logic [RATE_BITS-1:0] min_rate,
@@ -109,16 +109,9 @@ module psch_lane
   assign window_waiting = (|window_banks) && !window_busy;
   assign window_urgent = window_waiting && window_wait_count == WAIT_LIMIT;
 
-  // The wheel registers this flag and holds back a pop of a flow in these banks in the next read slot, which the
-  // lane then gives to the register access. It is raised one cycle early so that the wheel decides from flops, and
-  // it covers every bank of the lane, since the lane reads one of them per slot.
-  logic window_due;
-
-  assign window_due = window_waiting && window_wait_count >= WAIT_LIMIT - 4'd1;
-  assign window_rate_urgent = window_due ? OWNED : '0;
-
   logic [BANKS-1:0] event_banks;
   logic event_held;
+  logic event_was_held;
 
   always_comb begin
     event_banks = '0;
@@ -134,6 +127,19 @@ module psch_lane
       end
     end
   end
+
+  // READ SLOT CLAIMS
+  // The wheel registers the claim and holds back a pop of a flow in these banks in the next read slot, which the
+  // lane then gives to the register access or the event. It is raised one cycle early so that the wheel decides
+  // from flops, and it covers every bank of the lane, since the lane reads one of them per slot. An event that
+  // waited for its flow's reinsertion claims the slots until it is taken, because the wheel may pop the flow again
+  // in the first read slot after the reinsertion.
+  logic window_due;
+  logic event_due;
+
+  assign window_due = window_waiting && window_wait_count >= WAIT_LIMIT - 4'd1;
+  assign event_due = event_valid && event_was_held && !event_held;
+  assign read_slot_claim = (window_due || event_due) ? OWNED : '0;
 
   // READ SLOT ARBITRATION
   logic slot_open;
@@ -179,6 +185,14 @@ module psch_lane
       end else if (window_waiting && window_wait_count != WAIT_LIMIT) begin
         window_wait_count <= window_wait_count + 4'd1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || init_active || take_event) begin
+      event_was_held <= 1'b0;
+    end else if (event_valid && event_held) begin
+      event_was_held <= 1'b1;
     end
   end
 

@@ -25,7 +25,7 @@ module psch_wheel
   output logic [BANKS-1:0][ROW_BITS-1:0] rate_row,
   input  logic [BANKS-1:0] rate_valid,
   input  logic [BANKS-1:0][RATE_BITS-1:0] rate_current,
-  input  logic [BANKS-1:0] window_rate_urgent,
+  input  logic [BANKS-1:0] read_slot_claim,
 
   // HOLD LIST
   output logic [HOLD_ENTRIES-1:0] hold_valid,
@@ -67,6 +67,7 @@ module psch_wheel
   localparam int STAGES = 5;
   localparam int GRANT_DEPTH = 4;
   localparam int OCCUPIED_BIT = 31;
+  localparam logic [2:0] REQUEST_QUIET = 3'd4;   // intake request queue depth
 
   localparam logic [2:0] KIND_NONE = 3'd0;
   localparam logic [2:0] KIND_REINSERT = 3'd1;
@@ -158,10 +159,13 @@ module psch_wheel
   logic [BUCKET_BITS-1:0] request_target;
   logic request_counted;
   logic [1:0] request_skips;
+  logic request_hole_due;                // a pop was skipped for the request and its gap has not come yet
   logic request_waiting;
   logic request_flow_held;
   logic request_flow_blocked;
   logic request_starving;
+  logic request_head_wait;
+  logic [2:0] request_quiet_count;
 
   always_comb begin
     request_flow_held = 1'b0;
@@ -172,12 +176,17 @@ module psch_wheel
     end
   end
 
+  // A flow whose request waits to read its flow word is not popped, since a flow can be popped again in the
+  // first read slot after its reinsertion and the request would never start. The request therefore blocks on the
+  // current head only when that pop was decided before the request arrived.
   assign request_waiting = request_state == REQUEST_READY || request_state == REQUEST_INSERT_READY;
-  assign request_flow_blocked = request_flow_held || (current_occupied && current_head == request_held_flow);
+  assign request_flow_blocked = request_flow_held
+    || (pop_ready && current_occupied && current_head == request_held_flow);
   assign request_starving = request_skips == 2'd2
+    && !request_hole_due
     && stage_kind[1] != KIND_REQUEST_READ
     && stage_kind[1] != KIND_REQUEST_INSERT
-    && (request_state == REQUEST_INSERT_READY || (request_state == REQUEST_READY && !request_flow_blocked));
+    && (request_state == REQUEST_INSERT_READY || (request_state == REQUEST_READY && !request_flow_held));
 
   // GRANT STATE
   logic [2:0] grants_outstanding;        // popped and not yet transferred
@@ -241,7 +250,7 @@ module psch_wheel
     if (clear) begin
       rate_bank_claimed <= '0;
     end else begin
-      rate_bank_claimed <= window_rate_urgent;
+      rate_bank_claimed <= read_slot_claim;
     end
   end
 
@@ -252,6 +261,7 @@ module psch_wheel
     && grants_outstanding < 3'(GRANT_DEPTH)
     && pops_owed == '0
     && !request_starving
+    && !request_head_wait
     && !window_urgent;
 
   logic stall_seen;
@@ -383,8 +393,10 @@ module psch_wheel
 
   // OPERATION CHOICE
   // Reinsertions come first, so a popped flow is never delayed by a request or an advance. A request that has
-  // seen two reinsertions go ahead stops the pops until it starts, and the insertion that follows the read of
-  // an idle flow does so at once. An advance that lost a slot to a request goes before the next one.
+  // seen two reinsertions go ahead skips one pop and takes the gap that the missing reinsertion leaves about six
+  // cycles later. Until that gap has passed it skips no other pop, so each list operation of a request costs one
+  // pop. The insertion that follows the read of an idle flow skips its pop at once. An advance that lost a slot
+  // to a request goes before the next one.
   logic [HOLD_BITS-1:0] issue_index;
   logic reinsert_ready;
   logic [GAP_BITS-1:0] issue_gap;
@@ -492,9 +504,12 @@ module psch_wheel
   end
 
   // A pending change stops the advances once the wheel has drained, so that the operations in flight finish.
+  // The intake drops a zero-byte request at its queue head in one cycle, so the queue is empty only once
+  // request_valid has been low for as many cycles as it holds requests.
   assign apply_waiting = slot_change_pending
     && queued_count == '0
     && request_state == REQUEST_EMPTY
+    && request_quiet_count == REQUEST_QUIET
     && hold_count == '0
     && grants_outstanding == '0
     && advances_since_grant == 9'd511;
@@ -508,9 +523,11 @@ module psch_wheel
     && slot_timer == '0
     && !(is_insertion(stage_kind[2]) && stage_target[2] == next_slot);
 
+  // A tail written in this cycle is forwarded to the tail read of the next one, which then leaves its bank to
+  // the request read.
   assign request_candidate = (request_state == REQUEST_READY
       && !request_flow_blocked
-      && !(is_insertion(stage_kind[2]) && stage2_has_tail && stage_tail[2][1:0] == request_held_flow[1:0])
+      && !(pending_tail_late && stage_tail[2][1:0] == request_held_flow[1:0])
       && request_room)
     || (request_state == REQUEST_INSERT_READY && request_room);
 
@@ -718,25 +735,34 @@ module psch_wheel
   end
 
   // CURRENT SLOT
+  logic [FLOW_BITS-1:0] head_next;
+
+  always_comb begin
+    head_next = current_head;
+    if (stage_kind[1] == KIND_ADVANCE) begin
+      head_next = bucket_read_word[HEAD_LSB +: FLOW_BITS];
+    end else if (pop1_valid) begin
+      head_next = read_word[0][LINK_LSB +: FLOW_BITS];
+    end
+  end
+
+  assign request_head_wait = request_state == REQUEST_READY && head_next == request_held_flow;
+
   always_ff @(posedge clk) begin
     if (clear) begin
       current_head <= '0;
       current_head_bank <= 4'b0001;
       current_count <= '0;
       current_occupied <= 1'b0;
-    end else if (stage_kind[1] == KIND_ADVANCE) begin
-      current_head <= bucket_read_word[HEAD_LSB +: FLOW_BITS];
-      current_head_bank <= bank_decode(bucket_read_word[HEAD_LSB +: 2]);
-      current_count <= bucket_read_word[COUNT_LSB +: COUNT_BITS];
-      current_occupied <= bucket_read_word[OCCUPIED_BIT];
     end else begin
-      if (pop_go) begin
+      current_head <= head_next;
+      current_head_bank <= bank_decode(head_next[1:0]);
+      if (stage_kind[1] == KIND_ADVANCE) begin
+        current_count <= bucket_read_word[COUNT_LSB +: COUNT_BITS];
+        current_occupied <= bucket_read_word[OCCUPIED_BIT];
+      end else if (pop_go) begin
         current_count <= current_count - COUNT_BITS'(1);
         current_occupied <= current_count != COUNT_BITS'(1);
-      end
-      if (pop1_valid) begin
-        current_head <= read_word[0][LINK_LSB +: FLOW_BITS];
-        current_head_bank <= bank_decode(read_word[0][LINK_LSB +: 2]);
       end
     end
   end
@@ -872,7 +898,7 @@ module psch_wheel
   logic [SLOT_BITS-1:0] paced_distance;
   logic paced_ahead;
 
-  assign request_ready = request_state == REQUEST_EMPTY && !clear && !slot_change_pending;
+  assign request_ready = request_state == REQUEST_EMPTY && !clear;
   assign paced_distance = request_paced - now;
   assign paced_ahead = paced_distance[SLOT_BITS-1:BUCKET_BITS] == '0 && paced_distance[BUCKET_BITS-1:0] != '0;
 
@@ -888,7 +914,9 @@ module psch_wheel
       request_waited <= 1'b0;
     end else begin
       request_waited <= 1'b0;
-      if (stage_reinsertion && request_waiting && request_skips != 2'd2) begin
+      if (!slot_phase && request_starving) begin
+        request_skips <= '0;
+      end else if (stage_reinsertion && request_waiting && !request_hole_due && request_skips != 2'd2) begin
         request_skips <= request_skips + 2'd1;
       end
       case (request_state)
@@ -941,6 +969,24 @@ module psch_wheel
           request_state <= REQUEST_EMPTY;
         end
       endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      request_hole_due <= 1'b0;
+    end else if (!slot_phase && request_starving) begin
+      request_hole_due <= 1'b1;
+    end else if (start_slot && !reinsert_ready) begin
+      request_hole_due <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear || !slot_change_pending || request_valid) begin
+      request_quiet_count <= '0;
+    end else if (request_quiet_count != REQUEST_QUIET) begin
+      request_quiet_count <= request_quiet_count + 3'd1;
     end
   end
 

@@ -10,8 +10,8 @@ module psch_wheel_flow_store
 
   // READS
   // Channel 0 carries the pop in read slots and the request read in write slots, channel 1 the tail read in
-  // write slots. The two never share a bank in one cycle. The register window uses channel 0 in a read slot
-  // without a pop.
+  // write slots. The two share a bank in one cycle only when one of them is forwarded. The register window uses
+  // channel 0 in a read slot without a pop.
   input  logic [1:0] read_valid,
   input  logic [1:0][FLOW_BITS-1:0] read_flow,
   output logic [1:0][FLOW_WORD_BITS-1:0] read_word,
@@ -331,7 +331,8 @@ module psch_wheel_flow_store
   always_ff @(posedge clk) begin
     if (!reset && !init_active) begin
       assert (!write_valid || write_entry != '0);
-      assert (!(read_valid[0] && read_valid[1] && read_flow[0][1:0] == read_flow[1][1:0]));
+      assert (!(read_valid[0] && read_valid[1] && !forward_hit_next[0]
+        && !forward_hit_next[1] && read_flow[0][1:0] == read_flow[1][1:0]));
       assert (!(read_valid[0] && read_valid[1] && slot_phase));
     end
   end
