@@ -77,7 +77,9 @@
       "+test=mbist +seed=6",
       "+test=workload +seed=7",
       "+test=shift +seed=8",
-      "+test=counters +seed=9"
+      "+test=counters +seed=9",
+      "+test=wheel_rules +seed=10",
+      "+test=reset_rules +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1296,6 +1296,7 @@ module psch_tb;
   logic [31:0] txr_manual_data;
   logic [31:0] cn_script[$];
   logic [47:0] rtt_script[$];
+  logic [31:0] txr_script[$];
 
   initial begin : cn_driver
     int unsigned flow;
@@ -1396,6 +1397,11 @@ module psch_tb;
       if (!txr_busy && txr_manual) begin
         txr_data = txr_manual_data;
         manual = 1'b1;
+        txr_valid = 1'b1;
+        txr_busy = 1'b1;
+      end else if (!txr_busy && txr_script.size() > 0) begin
+        txr_data = txr_script.pop_front();
+        manual = 1'b0;
         txr_valid = 1'b1;
         txr_busy = 1'b1;
       end else if (!txr_busy && requests_on && chance(txr_percent) && outstanding_total < total_budget) begin
@@ -2740,6 +2746,452 @@ module psch_tb;
              counter_reads[1][0], counter_reads[1][1], counter_reads[1][2]);
   endtask
 
+  // FLOW POPPED AGAIN AT ITS REINSERTION
+  // Both bounds stay below APPLY_CYCLES, so the reads that check them are not yet held to the scoreboard's window
+  // and the failure names this rule.
+  localparam longint HOLD_EVENT_CYCLES = 300;
+  localparam longint HOLD_REQUEST_CYCLES = 300;
+
+  task automatic run_hold_pop();
+    logic [31:0] data;
+    logic [31:0] word;
+    longint sent;
+    longint grants;
+    bit granted;
+
+    // Events: flow 100 backlogged with 10-byte grants in 2-cycle slots, so that it is popped again as soon as it is
+    // reinserted. Flow 104 shares its lane at two and four lanes, flow 101 does not.
+    reset_both(8, 4);
+    payload_on = 1'b1;
+    grant_mode = 2;
+    wait_ready();
+    configure(1, 10, 40);
+    send_txr({22'(BYTES_MAX), 10'd100});
+    wait_cycles(300);
+    reg_expect(REG_EVENT_COUNT, 32'h0);
+    grants = grants_seen;
+    fork
+      begin
+        send_cn({20'h0, 2'd0, 10'd100});
+        send_cn({20'h0, 2'd0, 10'd104});
+      end
+      begin
+        wait_cycles(2);
+        send_rtt({14'h0, 24'd100, 10'd101});
+      end
+    join
+    sent = cycle;
+    do begin
+      reg_read(REG_EVENT_COUNT, data);
+    end while (data < 3 && access_ack + 60 < sent + HOLD_EVENT_CYCLES);
+    $display("hold_pop: EVENT_COUNT %0d of 3, %0d cycles after the events, %0d grants of flow 100 meanwhile", data,
+             access_ack - sent, grants_seen - grants);
+    if (data < 3)
+      fail($sformatf("rate events not applied within %0d cycles while flow 100 is popped at every reinsertion: EVENT_COUNT reads %0d of 3 (flows 100 and 104 in one lane, 101 in another), %0d grants of flow 100 meanwhile",
+                     HOLD_EVENT_CYCLES, data, grants_seen - grants));
+
+    // Requests: one for the backlogged flow and one for an idle flow behind it. All of flow 100's grants are 10
+    // bytes, so its pending bytes end in 5 once its request is added, whatever the grants in flight.
+    reset_both(8, 4);
+    wait_ready();
+    configure(1, 10, 40);
+    send_txr({22'd1000000, 10'd100});
+    wait_cycles(300);
+    grants = grants_seen;
+    send_txr({22'd5, 10'd100});
+    send_txr({22'd5, 10'd101});
+    sent = cycle;
+    while (granted_bytes[101] == 0 && cycle < sent + HOLD_REQUEST_CYCLES) @(posedge clk);
+    granted = granted_bytes[101] != 0;
+    window_read_flow_word(100, word);
+    if (granted)
+      $display("hold_pop: flow 101 granted %0d cycles after its request, flow 100 pending bytes %0d",
+               last_transfer[101] - sent, word[31:10]);
+    else $display("hold_pop: flow 101 not granted, flow 100 pending bytes %0d", word[31:10]);
+    if (word[31:10] % 10 != 5)
+      fail($sformatf("request of 5 bytes for flow 100, popped at every reinsertion, not added within %0d cycles: pending bytes %0d, %0d grants of flow 100 meanwhile",
+                     HOLD_REQUEST_CYCLES, word[31:10], grants_seen - grants));
+    if (!granted)
+      fail($sformatf("request for idle flow 101 behind one for flow 100 not granted within %0d cycles, %0d grants of flow 100 meanwhile",
+                     HOLD_REQUEST_CYCLES, grants_seen - grants));
+
+    // Flow 100 is left with about a million bytes
+    reset_both(8, 4);
+    wait_ready();
+  endtask
+
+  // REQUESTS QUEUED AHEAD OF A SLOT WIDTH OR NOW CHANGE
+  // 24 requests at 10 to 18 cycles each and two slots of 128 cycles for the grant
+  localparam longint DRAIN_GRANT_CYCLES = 1500;
+
+  task automatic slot_drain_case(input bit now_write);
+    logic [31:0] status;
+    logic [31:0] data;
+    bit queued[24];
+    int unsigned count;
+    int unsigned missing;
+    longint last_accept;
+    longint last_grant;
+    longint start;
+    int unsigned width;
+    string name;
+    if (now_write) name = "NOW";
+    else name = "SLOT_SHIFT";
+    reset_both(8, 4);
+    payload_on = 1'b1;
+    grant_mode = 2;
+    wait_ready();
+    if (!now_write) reg_write_value(REG_SLOT_SHIFT, 7);
+    reg_expect(REG_STATUS, 32'h0);
+    width = 1 << slot_shift;
+
+    for (int i = 0; i < 24; i++) txr_script.push_back({22'd500, 10'(200 + i)});
+    if (now_write) begin
+      while (accepted_bytes[205] == 0) @(posedge clk);
+      reg_write_value(REG_NOW, 5000);
+    end else reg_write_value(REG_SLOT_SHIFT, 2);
+
+    // Requests accepted up to the write's acknowledge are queued ahead of the change
+    count = 0;
+    last_accept = 0;
+    for (int i = 0; i < 24; i++) begin
+      queued[i] = accepted_bytes[200 + i] != 0;
+      if (queued[i]) begin
+        count++;
+        if (last_request_cycle[200 + i] > last_accept) last_accept = last_request_cycle[200 + i];
+      end
+    end
+
+    // Each of them is granted while the change is pending
+    forever begin
+      missing = 0;
+      foreach (queued[i]) if (queued[i] && granted_bytes[200 + i] == 0) missing++;
+      if (missing == 0 || cycle >= last_accept + DRAIN_GRANT_CYCLES) break;
+      @(posedge clk);
+    end
+    reg_read(REG_STATUS, status);
+    last_grant = 0;
+    foreach (queued[i]) if (queued[i] && granted_bytes[200 + i] != 0 && last_transfer[200 + i] > last_grant)
+      last_grant = last_transfer[200 + i];
+    $display("slot_drain: %s write, %0d requests queued ahead of it, %0d not granted %0d cycles after the last, STATUS %h",
+             name, count, missing, cycle - last_accept, status);
+    if (missing > 0)
+      fail($sformatf("%0d of %0d requests queued when the %s write became pending not granted within %0d cycles at the old slot width (STATUS bit 1 %b)",
+                     missing, count, name, DRAIN_GRANT_CYCLES, status[1]));
+    if (!status[1])
+      fail($sformatf("%s change applied right after the grants of the requests queued ahead of it", name));
+
+    // The change waits 511 slots after the last grant, and the remaining requests go in at the new width
+    start = cycle;
+    do begin
+      wait_cycles(1000);
+      reg_read(REG_STATUS, status);
+      if (status[1] && cycle > last_grant + 512 * width + 4000)
+        fail($sformatf("%s change not applied %0d cycles after the request queue drained", name, cycle - last_grant));
+    end while (status[1]);
+    $display("slot_drain: change applied %0d to %0d cycles after the last queued grant", access_request - last_grant,
+             access_ack - last_grant);
+    if (now_write) begin
+      reg_read(REG_NOW, data);
+      if (data < 5000 || data > 5000 + (access_ack - start) / width + 2)
+        fail($sformatf("NOW reads %0d after the write of 5000 applied", data));
+    end else reg_expect(REG_SLOT_SHIFT, 2);
+    wait (txr_script.size() == 0);
+    drain(100000);
+    for (int i = 0; i < 24; i++)
+      if (granted_bytes[200 + i] != 500) fail($sformatf("flow %0d granted %0d of 500 bytes", 200 + i,
+                                                          granted_bytes[200 + i]));
+  endtask
+
+  // REQUEST COST ON A BACKLOGGED WHEEL
+  // Flows 1 to 500 with eight 999-byte grants each, every one a gap of one 16-cycle slot, fill one slot at a time.
+  // Flow 1 is popped first in each slot, so the spacing of its grants is the length of a slot.
+  localparam int COST_TOLERANCE = 8;
+
+  longint marker_times[$];
+  int unsigned marker_flow = 1024;
+
+  always @(negedge clk) begin
+    if (marker_flow < FLOWS && grant_valid && grant_ready && grant_data[9:0] == marker_flow)
+      marker_times.push_back(cycle);
+  end
+
+  // Requests 12 cycles apart from 40 cycles into the slot that starts with grant first of flow 1. Returns the slot's
+  // length less the one before it.
+  task automatic costed_slot(input int first, input int unsigned flow_base, input int unsigned bytes,
+                             output longint added, output longint plain);
+    longint start;
+    while (marker_times.size() < first + 1) @(posedge clk);
+    start = marker_times[first];
+    plain = marker_times[first] - marker_times[first - 1];
+    for (int i = 0; i < 40; i++) begin
+      while (cycle < start + 40 + 12 * i) @(posedge clk);
+      send_txr({22'(bytes), 10'(flow_base + i)});
+    end
+    while (marker_times.size() < first + 2) @(posedge clk);
+    added = marker_times[first + 1] - marker_times[first] - plain;
+  endtask
+
+  task automatic run_request_cost();
+    longint added;
+    longint plain;
+    reset_both(8, 4);
+    payload_on = 1'b1;
+    grant_mode = 0;
+    grant_level = 1'b0;
+    wait_ready();
+    configure(4, 999, 40);
+    send_txr({22'd1, 10'd0});
+    wait_cycles(60);
+    for (int flow = 1; flow <= 500; flow++) txr_script.push_back({22'd7992, flow[9:0]});
+    wait (txr_script.size() == 0);
+    while (txr_busy) @(posedge clk);
+    wait_cycles(100);
+    marker_times.delete();
+    marker_flow = 1;
+    grant_level = 1'b1;
+
+    // Queued flows, popped late in the slot
+    costed_slot(3, 461, 1, added, plain);
+    $display("request_cost: 40 requests for queued flows, slot of %0d cycles against %0d, %0.2f cycles a request",
+             plain + added, plain, real'(added) / 40.0);
+    if (added > 40 * 2 + COST_TOLERANCE)
+      fail($sformatf("request for a queued flow on a backlogged wheel costs %0.2f cycles, above one pop (2 cycles): slot of %0d cycles against %0d with 40 requests",
+                     real'(added) / 40.0, plain + added, plain));
+
+    // Idle flows, one list operation for the read and one for the insertion
+    costed_slot(5, 501, 10, added, plain);
+    $display("request_cost: 40 requests for idle flows, slot of %0d cycles against %0d, %0.2f cycles a request",
+             plain + added, plain, real'(added) / 40.0);
+    if (added > 40 * 4 + COST_TOLERANCE)
+      fail($sformatf("request for an idle flow on a backlogged wheel costs %0.2f cycles, above two pops (4 cycles): slot of %0d cycles against %0d with 40 requests",
+                     real'(added) / 40.0, plain + added, plain));
+    marker_flow = FLOWS;
+    drain(100000);
+  endtask
+
+  // PORT READY AT RESET
+  // Edge 0 is the clk rise before the reset input changes. Ports are registered, so the level seen at a falling
+  // edge is the one that the next rising edge samples.
+  task automatic ready_after(input string name, input int first_low, input int last_edge);
+    int edge_index;
+    int last_ready[3];
+    bit checked;
+    last_ready = '{0, 0, 0};
+    edge_index = 1;
+    checked = !clk;
+    while (edge_index <= last_edge) begin
+      if (checked) begin
+        if (cn_ready) last_ready[0] = edge_index;
+        if (rtt_ready) last_ready[1] = edge_index;
+        if (txr_ready) last_ready[2] = edge_index;
+        if (edge_index >= first_low && (cn_ready || rtt_ready || txr_ready))
+          fail($sformatf("port ready at edge %0d after %s (cn %b rtt %b txr %b with valid high), allowed up to edge %0d",
+                         edge_index, name, cn_ready, rtt_ready, txr_ready, first_low - 1));
+        edge_index++;
+      end
+      @(negedge clk);
+      checked = 1'b1;
+    end
+    $display("port_reset: %s, last ready edge cn %0d rtt %0d txr %0d", name, last_ready[0], last_ready[1],
+             last_ready[2]);
+  endtask
+
+  task automatic full_offer();
+    choose_hot_flows(512);
+    hot_percent = 100;
+    txr_percent = 100;
+    flow_budget = 2048;
+    total_budget = 1 << 30;
+    request_bytes_max = 64;
+    events_full = 1'b1;
+    start_traffic();
+  endtask
+
+  task automatic run_port_reset();
+    real phases[5] = '{0.05, 0.3, 0.45, 0.7, 0.95};
+    longint start;
+    reset_both(8, 4);
+    payload_on = 1'b1;
+    grant_mode = 2;
+    wait_ready();
+    reg_write_value(REG_MIN_RATE, 3000);
+
+    foreach (phases[i]) begin
+      full_offer();
+      wait_cycles(rand_range(2, 3));
+      #(clk_period * phases[i]);
+      rst_n = 1'b0;
+      fork
+        ready_after($sformatf("rst_n fell at %0.2f of a cycle", phases[i]), 3, 10);
+        begin
+          #(clk_period * 8);
+          rst_n = 1'b1;
+        end
+      join
+      events_on = 1'b0;
+      requests_on = 1'b0;
+      wait_ready();
+      reg_write_value(REG_MIN_RATE, 3000);
+    end
+
+    foreach (phases[i]) begin
+      if (i % 2 == 1) continue;
+      full_offer();
+      wait_cycles(rand_range(2, 3));
+      #(clk_period * phases[i]);
+      mbist_mode = 1'b1;
+      ready_after($sformatf("mbist_mode rose at %0.2f of a cycle", phases[i]), 4, 40);
+      events_on = 1'b0;
+      requests_on = 1'b0;
+      start = cycle;
+      while (!mbist_done) begin
+        @(negedge clk);
+        if (cycle - start > 8000) fail("mbist_done not raised 8,000 cycles after mbist_mode");
+      end
+      drive_point();
+      mbist_mode = 1'b0;
+      wait_ready();
+      reset_both(8, 4);
+      wait_ready();
+      reg_write_value(REG_MIN_RATE, 3000);
+    end
+    events_full = 1'b0;
+    drain(100000);
+  endtask
+
+  // REGISTER ACCESS ACROSS RST_N
+  // The host holds the request until reg_ack. The sweep's end is where the event ports turn ready.
+  realtime sweep_end_time;
+
+  task automatic held_access(input int kind, input bit write, input logic [7:0] address, input logic [31:0] value,
+                             output logic [31:0] rdata, output bit early);
+    int unsigned length;
+    real bound;
+    real request_delay;
+    realtime fall_time;
+    realtime release_time;
+    realtime request_time;
+    realtime ack_time;
+    realtime drop_time;
+    string access;
+    if (write) access = $sformatf("write of %h", address);
+    else access = $sformatf("read of %h", address);
+    length = rand_range(4, 80);
+    bound = 6.0 * reg_period + 24.0 * clk_period;
+    request_delay = real'(rand_below(1000)) / 1000.0 * (2.0 * reg_period + length * clk_period - reg_period);
+    sweep_end_time = -1.0;
+    ack_time = -1.0;
+    reg_drive_point();
+    fork
+      begin
+        // kind 0: the request rises from two reg_clk cycles before the fall until the release, kind 1: the reset
+        // falls 0 to 6 clk cycles after the request
+        if (kind == 0) #(2.0 * reg_period);
+        else begin
+          wait (reg_req);
+          #(clk_period * rand_range(0, 6));
+        end
+        rst_n = 1'b0;
+        fall_time = $realtime;
+        #(clk_period * length);
+        rst_n = 1'b1;
+        release_time = $realtime;
+        @(negedge clk);
+        while (!(cn_ready && rtt_ready && txr_ready)) @(negedge clk);
+        sweep_end_time = $realtime;
+      end
+      begin
+        if (kind == 0) #(request_delay);
+        reg_drive_point();
+        reg_req = 1'b1;
+        reg_write = write;
+        reg_addr = address;
+        reg_wdata = value;
+        request_time = $realtime;
+        forever begin
+          @(negedge reg_clk);
+          if (reg_ack) begin
+            ack_time = $realtime - reg_period / 2.0;
+            break;
+          end
+          if (sweep_end_time > 0.0 && $realtime > sweep_end_time + bound + reg_period) break;
+        end
+      end
+    join
+    rdata = reg_rdata;
+    if (ack_time >= 0.0)
+      $display("register_hold: %s, rst_n low %0d cycles, request %0.1f ns after its fall, reg_ack %0.1f ns after the sweep's end",
+               access, length, request_time - fall_time, ack_time - sweep_end_time);
+    if (kind == 1 && ack_time >= 0.0 && ack_time < fall_time)
+      fail("reg_ack rose before the reset that was meant to cut the access");
+    if (ack_time < 0.0 || ack_time > sweep_end_time + bound)
+      fail($sformatf("register %s held across rst_n (low %0d cycles, request %0.1f ns after its fall) not acknowledged within %0.1f ns of the sweep's end (reg_ack low %0.1f ns after it)",
+                     access, length, request_time - fall_time, bound, $realtime - reg_period / 2.0 - sweep_end_time));
+    early = ack_time < release_time;
+
+    // The host lets go and the block completes the handshake
+    reg_drive_point();
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    drop_time = $realtime;
+    while (reg_ack) begin
+      @(negedge reg_clk);
+      if ($realtime - drop_time > bound + reg_period)
+        fail($sformatf("reg_ack still high %0.1f ns after reg_req fell, %s held across rst_n", bound, access));
+    end
+  endtask
+
+  task automatic raw_read(input logic [7:0] address, output logic [31:0] data);
+    realtime start;
+    reg_drive_point();
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = address;
+    start = $realtime;
+    while (!reg_ack) begin
+      @(negedge reg_clk);
+      if ($realtime - start > REG_WATCHDOG_NS) fail($sformatf("no reg_ack for address %h", address));
+    end
+    data = reg_rdata;
+    reg_drive_point();
+    reg_req = 1'b0;
+    while (reg_ack) @(negedge reg_clk);
+  endtask
+
+  // A write acknowledged before rst_n rose was let go during the reset and may be lost. Any other must be applied.
+  task automatic held_write(input int kind, input logic [7:0] address, input logic [31:0] value,
+                            input logic [31:0] reset_value);
+    logic [31:0] data;
+    bit early;
+    held_access(kind, 1'b1, address, value, data, early);
+    raw_read(address, data);
+    if (data !== value && !(early && data === reset_value))
+      fail($sformatf("register %h reads %h after a write of %h held across rst_n", address, data, value));
+  endtask
+
+  task automatic run_register_hold();
+    logic [31:0] data;
+    bit early;
+    reset_both(8, 4);
+    payload_on = 1'b1;
+    grant_mode = 2;
+    wait_ready();
+
+    for (int trial = 0; trial < 8; trial++) begin
+      held_access(trial % 2, 1'b0, REG_ID, 32'h0, data, early);
+      if (data !== ID_VALUE) fail($sformatf("ID reads %h after a read held across rst_n", data));
+    end
+    for (int kind = 0; kind < 2; kind++) begin
+      held_write(kind, REG_QUANTUM, 32'(rand_range(100, 60000)), 32'd16384);
+      held_write(kind, REG_EVENT_COUNT, 32'h9000_0000 | 32'(rand_below(1 << 16)), 32'h0);
+    end
+
+    reset_both(8, 4);
+    wait_ready();
+    reg_expect(REG_ID, ID_VALUE);
+  endtask
+
   // MAIN
   real run_limit_ns;
 
@@ -2761,7 +3213,9 @@ module psch_tb;
     void'(rand32());
     test_period = 2.0 * clk_period;
     reg_period = 4.0 * clk_period;
-    if (test_name == "random" || test_name == "resets" || test_name == "registers") reg_period = reg_period * 1.0073;
+    if (test_name == "random" || test_name == "resets" || test_name == "registers" || test_name == "reset_rules" ||
+        test_name == "register_hold")
+      reg_period = reg_period * 1.0073;
     reg_phase = clk_period * (0.13 + 0.37 * (seed % 5));
 
     // Initial values
@@ -2850,6 +3304,24 @@ module psch_tb;
       "workload": run_workload();
       "shift": run_shift();
       "counters": run_counters();
+      "hold_pop": run_hold_pop();
+      "slot_drain": begin
+        slot_drain_case(1'b0);
+        slot_drain_case(1'b1);
+      end
+      "request_cost": run_request_cost();
+      "wheel_rules": begin
+        run_hold_pop();
+        slot_drain_case(1'b0);
+        slot_drain_case(1'b1);
+        run_request_cost();
+      end
+      "port_reset": run_port_reset();
+      "register_hold": run_register_hold();
+      "reset_rules": begin
+        run_port_reset();
+        run_register_hold();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
