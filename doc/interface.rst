@@ -10,8 +10,9 @@ Ports
 -----
 
 Every port is registered inside the block. Inputs reach a register through at most a few gates, and outputs come
-straight from a register. All valid/ready interfaces are on ``clk`` and transfer in a cycle where both valid and
-ready are high. Valid must not depend on ready. The flow ID is always bits [9:0].
+straight from a register, except that ``cn_ready``, ``rtt_ready`` and ``txr_ready`` pass one gate that drops them
+while a reset is about to reach the intake (see Resets). All valid/ready interfaces are on ``clk`` and transfer in a
+cycle where both valid and ready are high. Valid must not depend on ready. The flow ID is always bits [9:0].
 
 .. list-table::
    :header-rows: 1
@@ -403,10 +404,11 @@ low. Addresses are word addresses. Unlisted addresses read 0 and ignore writes, 
      - 
      - reads the window flow's flow word
 
-Writes keep only the listed bits. A shift register whose written bits [3:0] are 0 stores 1, and one whose bits
-are 9 to 15 stores 8. A write to ``QUANTUM`` or ``MIN_RATE`` whose listed bits are 0 stores 1. Unlisted bits read 0.
-A register access waits while the block initialises, so ``STATUS`` bit 0 is not used. ``MBIST_RESULT`` bits [3:0] are the rate banks 0 to 3, [5:4] the bucket banks 0 and 1, and
-[9:6] the flow banks 0 to 3.
+Writes keep only the listed bits. A shift register whose written bits [3:0] are 0 stores 1, and one whose bits are 9
+to 15 stores 8. A write to ``QUANTUM`` or ``MIN_RATE`` whose listed bits are 0 stores 1. Unlisted bits read 0. A
+register access waits while the core is in reset and while the block initialises, so ``STATUS`` bit 0 is not used. An
+access that ``rst_n`` meets is answered once (see Resets). ``MBIST_RESULT`` bits [3:0] are the rate banks 0 to 3,
+[5:4] the bucket banks 0 and 1, and [9:6] the flow banks 0 to 3.
 
 Rate word: ``rc`` [13:0], ``rt`` [27:14], ``alpha`` [39:28], ``last`` [63:40]. Flow word: link or own flow ID
 [9:0], pending bytes or paced slot [31:10]. A flow word whose [9:0] equals the flow's own ID is idle, and then
@@ -431,9 +433,11 @@ only, otherwise 0). The read returns at least the smaller of V + A and 0xFFFFFFF
 V + B + Q and 0xFFFFFFFF. An event of ``EVENT_COUNT`` counts when a lane applies it, which is later than its
 transfer at the port. A grant counts at its transfer, and a request when it starts to wait.
 
-A write that ``reg_rst_n`` cuts off is applied whole or not at all, as any write is. A write that ``rst_n`` cuts off
-is lost, and the counter reads 0 after the reset. A read in the first access after a write of V returns V plus the
-events counted since, within the bound above.
+A write that ``reg_rst_n`` cuts off is applied whole or not at all, as any write is. A write that ``rst_n`` meets
+(see Resets) and whose ``reg_ack`` rises after the sweep is applied after the sweep, and the counter counts on from V
+within the bound above. One whose ``reg_ack`` rises before the sweep ends was applied before the reset, and the
+counter reads 0 after the reset. A read in the first access after a write of V returns V plus the events counted
+since, within the bound above.
 
 Releases 1.0 and 1.1 have read-only counters that wrap at 2^32, and ignore writes to them. Release 1.2 has the
 counters described here. Every other register, and the register latency, is the same in all three.
@@ -460,30 +464,43 @@ Each reset is active low, asynchronous at the pin, and passes a two-flop synchro
      - Clears every ``clk`` register: queues, lanes, the wheel, ``now``, counters, ``MBIST_RESULT`` and the
        parameter registers. In-flight events, requests and grants are lost. After release the initialisation sweep
        writes every word of the ten macros (rates ``rc = rt = MAX_RATE``, ``alpha`` 4095, ``last`` 0; flows idle
-       with paced slot 0; slots empty), which takes 256 cycles. ``cn_ready``, ``rtt_ready`` and ``txr_ready`` are
-       low from at most 3 cycles after ``rst_n`` falls until the sweep ends. A transfer accepted in those 3 cycles
-       is lost. ``grant_valid`` is low. A register access in progress is abandoned: ``reg_ack`` falls or does not
-       rise, and a request that is still high when the reset ends is ignored until ``reg_req`` has been low.
+       with paced slot 0; slots empty), which takes 256 cycles. ``cn_ready``, ``rtt_ready`` and ``txr_ready`` can
+       still be high at the first two ``clk`` edges after ``rst_n`` falls, or the first three when ``rst_n`` falls
+       so close to an edge that the synchronizer takes it an edge later. From the next edge, at which the reset
+       reaches the intake, they are low until the sweep ends. A word taken at those edges is lost in flight.
+       ``grant_valid`` is low. A register access that the reset meets is answered once, as described below.
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
      - Clears the register port front end: ``reg_ack`` low. An access that the core had already started completes
        in the core. After release the front end accepts a new request only once the core has dropped its
        acknowledge. Nothing on ``clk`` is reset.
 
-A register access waits while the core is in reset or initialising. A request that rises within about two
-``reg_clk`` cycles of ``rst_n`` falling may be taken before the reset or ignored by it. When ``mbist_mode`` falls, the sweep runs again
-with the same port behaviour, and ``MBIST_RESULT`` keeps the BIST's result.
+A register access waits while the core is in reset or initialising. An access that ``rst_n`` meets (``reg_req``
+raised before ``rst_n`` rises, and ``reg_ack`` still low when ``rst_n`` falls) is answered once, in one of two ways:
+
+- If the core had completed the access before the reset reached it, ``reg_ack`` rises before the sweep ends and
+  stays high until ``reg_req`` falls. A write of this kind is cleared by the reset.
+- Otherwise the access waits through the reset and the sweep, and ``reg_ack`` rises no later than the register
+  latency after the sweep ends. A write of this kind is applied after the sweep.
+
+While ``mbist_mode`` is high the sweep waits for the BIST to end, and so does an access of the second kind. When
+``mbist_mode`` falls, the sweep runs again with the same port behaviour, and ``MBIST_RESULT`` keeps the BIST's
+result.
 
 Memory BIST
 -----------
 
-While ``mbist_mode`` is high, the event and request ports are not ready from at most 6 cycles after it rises,
-and a transfer taken in those cycles is lost. Meanwhile a March C-
-test runs on all ten macros in parallel at core speed: write 0 up; read 0 and write 1 up; read 1 and write 0 up;
-read 0 and write 1 down; read 1 and write 0 down; read 0. ``mbist_done`` rises when it ends, about 2,530 cycles
-after ``mbist_mode`` rises, and ``mbist_fail`` is then high if any macro failed. Both stay until ``mbist_mode``
-falls, after which ``mbist_done`` and ``mbist_fail`` are low and ``MBIST_RESULT`` keeps the result until the next
-BIST or ``rst_n``. Traffic before the BIST is lost, so the host should drain the block first.
+While ``mbist_mode`` is high, a March C- test runs on all ten macros in parallel at core speed: write 0 up; read 0
+and write 1 up; read 1 and write 0 up; read 0 and write 1 down; read 1 and write 0 down; read 0. ``mbist_done`` rises
+when it ends, about 2,530 cycles after ``mbist_mode`` rises, and ``mbist_fail`` is then high if any macro failed.
+Both stay until ``mbist_mode`` falls, after which ``mbist_done`` and ``mbist_fail`` are low and ``MBIST_RESULT``
+keeps the result until the next BIST or ``rst_n``. Traffic before the BIST is lost, so the host should drain the
+block first.
+
+``cn_ready``, ``rtt_ready`` and ``txr_ready`` can still be high at the first three ``clk`` edges after
+``mbist_mode`` rises, or the first four when the synchronizer takes it an edge later. From the next edge, at which
+the BIST holds the intake in reset, they are low while ``mbist_mode`` is high and until the sweep after it ends. A
+word taken at those edges is lost in flight.
 
 Crossing bus
 ------------

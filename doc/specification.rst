@@ -183,6 +183,21 @@ clocks by its floorplan region (group 0: west crossing stage, lanes 0 and 1; gro
 initialisation, BIST; group 2: wheel and its banks; group 3: east crossing stage, lanes 2 and 3), and the flow
 regroups the registers by location.
 
+A registered ready sees a reset only at the edge that applies it, so ``cn_ready``, ``rtt_ready`` and ``txr_ready``
+each pass one gate after their flop that drops them while the core reset, ``bist_active`` or the shift select is
+high. The intake then takes no word at an edge at which it is reset. The gate takes the core reset from the second
+flop of its synchronizer (``reset_synced``) rather than from the test bypass, so every input of the gate comes from
+a flop or a static test pin, and no port path starts at ``rst_n``. A word taken at an earlier edge is lost with the
+rest of the intake.
+
+The register handshake is carried by levels that both ends keep across a core reset. ``psch_reg_front`` keeps its
+request level and its acknowledge, so an access is never dropped or answered twice. After the reset ``psch_regs``
+waits in ``RESTART`` until the request level falls or the sweep ends. A level that the front end had already
+answered falls within a few ``reg_clk`` cycles, long before the sweep ends, and a level that is still high then
+belongs to an access held across the reset, which is served as usual. The state is left only through the sweep,
+not through ``bist_active``, because BIST lets the core take accesses a cycle after the reset, before an answered
+level could fall.
+
 Counters ECO
 ------------
 

@@ -91,28 +91,38 @@ module psch
 
   // RESETS
   logic core_reset;
+  logic core_reset_synced;
   logic front_reset;
   logic unit_reset;
   logic bist_active;
 
   psch_reset_sync u_core_reset (
-    .clk         (group_clock[CENTRE]),
-    .raw_reset_n (rst_n),
-    .test_mode   (test_mode),
-    .reset       (core_reset)
+    .clk          (group_clock[CENTRE]),
+    .raw_reset_n  (rst_n),
+    .test_mode    (test_mode),
+    .reset        (core_reset),
+    .reset_synced (core_reset_synced)
   );
 
   psch_reset_sync u_reg_reset (
-    .clk         (front_clock),
-    .raw_reset_n (reg_rst_n),
-    .test_mode   (test_mode),
-    .reset       (front_reset)
+    .clk          (front_clock),
+    .raw_reset_n  (reg_rst_n),
+    .test_mode    (test_mode),
+    .reset        (front_reset),
+    .reset_synced ()
   );
 
   // Memory BIST holds the traffic units in reset, so the sweep after it starts them exactly as after rst_n. Shift
   // holds them too. Scan flops ignore the reset there, but the RTL's registers stay consistent while the groups
   // are clocked a quarter period apart.
   assign unit_reset = core_reset || bist_active || shift_select;
+
+  // The intake's ready flops see a reset only at the edge that applies it, so the ready outputs are also gated by the
+  // resets themselves. The core reset is taken from its synchronizer flop rather than the test bypass, so that no
+  // port path starts at rst_n.
+  logic ports_stop;
+
+  assign ports_stop = core_reset_synced || bist_active || shift_select;
 
   // CROSSING PIPELINE
   psch_crossing u_crossing (
@@ -147,7 +157,6 @@ module psch
   logic [31:0] front_wdata;
   logic core_ack;
   logic [31:0] core_rdata;
-  logic core_running;
 
   psch_reg_front u_reg_front (
     .clk           (front_clock),
@@ -163,8 +172,7 @@ module psch
     .front_address (front_address),
     .front_wdata   (front_wdata),
     .core_ack      (core_ack),
-    .core_rdata    (core_rdata),
-    .core_running  (core_running)
+    .core_rdata    (core_rdata)
   );
 
   logic [3:0] slot_shift;
@@ -211,7 +219,6 @@ module psch
     .front_wdata         (front_wdata),
     .core_ack            (core_ack),
     .core_rdata          (core_rdata),
-    .core_running        (core_running),
     .init_active         (init_active),
     .bist_active         (bist_active),
     .slot_change_pending (slot_change_pending),
@@ -299,6 +306,7 @@ module psch
   ) u_intake (
     .clk            (group_clock[CENTRE]),
     .reset          (unit_reset),
+    .ports_stop     (ports_stop),
     .ports_enable   (ports_enable),
     .request_enable (request_enable),
     .cn_valid       (cn_valid),

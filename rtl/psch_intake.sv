@@ -6,6 +6,7 @@ module psch_intake
 ) (
   input  logic clk,
   input  logic reset,
+  input  logic ports_stop,              // reset reaches the intake at the next edge, straight from flops
   input  logic ports_enable,
   input  logic request_enable,
 
@@ -82,6 +83,7 @@ module psch_intake
     .reset(reset),
     .flush(!ports_enable),
     .accept(ports_enable),
+    .stop(ports_stop),
     .in_valid(cn_valid),
     .in_ready(cn_ready),
     .in_data(cn_data[CN_WIDTH-1:0]),
@@ -102,6 +104,7 @@ module psch_intake
     .reset(reset),
     .flush(!ports_enable),
     .accept(ports_enable),
+    .stop(ports_stop),
     .in_valid(rtt_valid),
     .in_ready(rtt_ready),
     .in_data(rtt_data[RTT_WIDTH-1:0]),
@@ -223,8 +226,11 @@ module psch_intake
   logic request_head_valid;
   logic [REQUEST_WIDTH-1:0] request_head;
   logic request_pop;
+  logic txr_room;
   logic txr_transfer;
 
+  // Same gate as the event buffers
+  assign txr_ready = txr_room && !ports_stop;
   assign txr_transfer = txr_valid && txr_ready;
 
   psch_intake_queue #(
@@ -250,9 +256,9 @@ module psch_intake
 
   always_ff @(posedge clk) begin
     if (reset || !ports_enable) begin
-      txr_ready <= 1'b0;
+      txr_room <= 1'b0;
     end else begin
-      txr_ready <= request_enable && request_count_next != ($clog2(REQUEST_DEPTH) + 1)'(REQUEST_DEPTH);
+      txr_room <= request_enable && request_count_next != ($clog2(REQUEST_DEPTH) + 1)'(REQUEST_DEPTH);
     end
   end
 

@@ -6,6 +6,7 @@ module psch_intake_skid #(
   input  logic reset,
   input  logic flush,
   input  logic accept,
+  input  logic stop,                    // a reset reaches this buffer at the next edge
 
   // PORT
   input  logic in_valid,
@@ -29,9 +30,13 @@ module psch_intake_skid #(
   logic [1:0][1:0] entry_older;
   logic write_pointer;
   logic read_pointer;
+  logic ready;
   logic transfer;
   logic [1:0] count_next;
 
+  // The ready flop sees a reset only at the edge that applies it. Stop is high in the cycle before that edge, so the
+  // buffer takes no word at it.
+  assign in_ready = ready && !stop;
   assign transfer = in_valid && in_ready;
   assign count_next = count + {1'b0, transfer} - {1'b0, pop};
 
@@ -60,12 +65,12 @@ module psch_intake_skid #(
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
       count <= 2'd0;
-      in_ready <= 1'b0;
+      ready <= 1'b0;
     end else begin
       write_pointer <= write_pointer ^ transfer;
       read_pointer <= read_pointer ^ pop;
       count <= count_next;
-      in_ready <= accept && count_next != 2'd2;
+      ready <= accept && count_next != 2'd2;
     end
   end
 

@@ -17,20 +17,14 @@ module psch_reg_front (
   output logic [7:0]  front_address,
   output logic [31:0] front_wdata,
   input  logic        core_ack,
-  input  logic [31:0] core_rdata,
-  input  logic        core_running
+  input  logic [31:0] core_rdata
 );
 
   logic request_in;
-  logic request_last;
   logic write_in;
   logic [7:0] address_in;
   logic [31:0] wdata_in;
   logic ack_synced;
-  logic running_synced;
-  logic running_last;
-  logic core_restarted;
-  logic ignore;
   logic accept;
 
   // PORT REGISTERS
@@ -55,41 +49,14 @@ module psch_reg_front (
     .data_out (ack_synced)
   );
 
-  // CORE RESET
-  // A core reset abandons the access in progress, and a request still held then is ignored until it falls. The
-  // core stays not running through its sweep, so even the shortest reset is seen here.
-  psch_sync u_running_sync (
-    .clk      (clk),
-    .data_in  (core_running),
-    .data_out (running_synced)
-  );
-
-  // A request that rose in the cycle the reset is seen is a new one, because a host takes at least a cycle to drop
-  // an abandoned request and raise the next.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      request_last <= 1'b0;
-      running_last <= 1'b0;
-      ignore <= 1'b0;
-    end else begin
-      request_last <= request_in;
-      running_last <= running_synced;
-      if (core_restarted && request_in && request_last) begin
-        ignore <= 1'b1;
-      end else if (!request_in) begin
-        ignore <= 1'b0;
-      end
-    end
-  end
-
-  assign core_restarted = running_last && !running_synced;
-
   // HANDSHAKE
   // A new access starts only once the core has dropped its acknowledge, which also covers a reset of this end alone.
-  assign accept = request_in && !ignore && !core_restarted && !front_request && !reg_ack && !ack_synced;
+  // A core reset changes nothing here. The request level stays high until the core answers it after its sweep, and
+  // an acknowledge already given stays until the host drops its request.
+  assign accept = request_in && !front_request && !reg_ack && !ack_synced;
 
   always_ff @(posedge clk) begin
-    if (reset || core_restarted) begin
+    if (reset) begin
       front_request <= 1'b0;
       reg_ack <= 1'b0;
     end else if (accept) begin
@@ -108,7 +75,7 @@ module psch_reg_front (
   always_ff @(posedge clk) begin
     if (reset) begin
       reg_rdata <= 32'd0;
-    end else if (front_request && ack_synced && request_in && !core_restarted) begin
+    end else if (front_request && ack_synced && request_in) begin
       reg_rdata <= core_rdata;
     end
   end

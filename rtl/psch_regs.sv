@@ -14,7 +14,6 @@ module psch_regs
   input  logic [31:0]             front_wdata,
   output logic                    core_ack,
   output logic [31:0]             core_rdata,
-  output logic                    core_running,
 
   // STATUS
   input  logic                    init_active,
@@ -60,7 +59,7 @@ module psch_regs
   input  logic [31:0]             window_flow_rdata
 );
 
-  localparam logic [2:0] WAIT_LOW = 3'd0;
+  localparam logic [2:0] RESTART = 3'd0;
   localparam logic [2:0] IDLE = 3'd1;
   localparam logic [2:0] DECODE = 3'd2;
   localparam logic [2:0] WINDOW = 3'd3;
@@ -128,17 +127,19 @@ module psch_regs
                         && !init_active;
 
   // HANDSHAKE
-  // After a core reset a request level that is still high is ignored until it has been low. An access whose
-  // level falls before it finishes still completes, but is not acknowledged.
+  // After a core reset the level can still be high for an access acknowledged just before it, until the front end
+  // drops it. The core waits for the level to fall or for the sweep, which takes far longer, to end. A level still
+  // high then belongs to an access held across the reset and is served. BIST holds the sweep off, and with it such
+  // an access. An access whose level falls before it finishes still completes, but is not acknowledged.
   always_ff @(posedge clk) begin
     if (reset) begin
-      state <= WAIT_LOW;
+      state <= RESTART;
       abandoned <= 1'b0;
       core_ack <= 1'b0;
     end else begin
       case (state)
-        WAIT_LOW: begin
-          if (!request_synced) begin
+        RESTART: begin
+          if (!request_synced || !init_active) begin
             state <= IDLE;
           end
         end
@@ -172,15 +173,6 @@ module psch_regs
           end
         end
       endcase
-    end
-  end
-
-  // Low from a core reset to the end of its sweep, long enough for the front end to see the reset
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      core_running <= 1'b0;
-    end else if (!init_active) begin
-      core_running <= 1'b1;
     end
   end
 
