@@ -12,7 +12,9 @@ Ports
 Every port is registered inside the block. Inputs reach a register through at most a few gates, and outputs come
 straight from a register, except that ``cn_ready``, ``rtt_ready`` and ``txr_ready`` pass one gate that drops them
 while a reset is about to reach the intake (see Resets). All valid/ready interfaces are on ``clk`` and transfer in a
-cycle where both valid and ready are high. Valid must not depend on ready. The flow ID is always bits [9:0].
+cycle where both valid and ready are high. Valid must not depend on ready. ``grant_valid`` and ``grant_data`` hold
+until the grant transfers, unless ``rst_n`` or BIST clears it. A source may change or withdraw an input word before it
+transfers. The flow ID is always bits [9:0].
 
 .. list-table::
    :header-rows: 1
@@ -165,7 +167,7 @@ registers and ``ai`` is ``AI_STEP``.
      - ``rc = rc + ai``, ``last = r``
 
 The congested update uses ``alpha`` from before the event, and the result fits in 12 bits because ``g`` is at least 1.
-After every other event, ``rc`` and ``rt`` are clamped: a value below ``MIN_RATE`` becomes ``MIN_RATE``, and then a value
+After every event but the reserved type, ``rc`` and ``rt`` are clamped: a value below ``MIN_RATE`` becomes ``MIN_RATE``, and then a value
 above ``MAX_RATE`` becomes ``MAX_RATE``. The clamp uses the registers' values when the event is computed.
 
 An accepted event waits in its lane for the events ahead of it, for a read slot of its rate bank that no pop and no
@@ -225,14 +227,15 @@ reinsertion write, because updates of the flow wait between them.
 Request rate. The wheel takes one request at a time. A request for a queued flow takes one list operation, which
 reads and updates the flow word, and a request for an idle flow takes a second one, which inserts the flow. While
 the wheel is backlogged, each list operation costs one pop, so a request for a queued flow costs one pop and a
-request for an idle flow two. Requests are not a throughput path of the block.
+request for an idle flow two. A request for the flow at the head of the current slot also holds the pops until it
+has read that flow's word. Requests are not a throughput path of the block.
 
 Latency. Without bank contention, a popped flow is reinserted at most 12 cycles after its pop. A grant appears on
 the port at most 8 cycles after its pop while ``grant_ready`` is high. ``now`` is held while a grant waits, so a grant
 that waits on ``grant_ready`` delays every later grant and does not shorten any gap.
 
 Slot width change. A write to ``SLOT_SHIFT`` that changes k does not take effect at once, and one that leaves k
-unchanged has no effect. ``txr_ready`` falls, and the wheel takes the requests already accepted and drains at the old
+unchanged has no effect. A write of the k in use cancels a pending change of k. ``txr_ready`` falls, and the wheel takes the requests already accepted and drains at the old
 width. The new value is applied when the request queue is empty, no flow is queued, no request is held, no popped
 grant waits, and ``now`` has advanced 511 times since the last grant transfer. ``STATUS`` bit 1 is high meanwhile. Every paced slot is then in the past, so no
 flow is released early by the shorter slot. After a reset the count starts at 511, so the first write takes effect
@@ -407,7 +410,8 @@ low. Addresses are word addresses. Unlisted addresses read 0 and ignore writes, 
      - RW
      - [31:0]
      - 0
-     - read: the high half kept by the last ``WINDOW_RATE_LOW`` read; write: stages the high half
+     - one register: a write sets it, a ``WINDOW_RATE_LOW`` read loads it with bits [63:32], a read returns it, and a
+       ``WINDOW_RATE_LOW`` write uses it as the high half
    * - 0x1B
      - ``WINDOW_FLOW_WORD``
      - RO
@@ -418,7 +422,9 @@ low. Addresses are word addresses. Unlisted addresses read 0 and ignore writes, 
 Writes keep only the listed bits. A shift register whose written bits [3:0] are 0 stores 1, and one whose bits are 9
 to 15 stores 8. A write to ``QUANTUM`` or ``MIN_RATE`` whose listed bits are 0 stores 1. Unlisted bits read 0. A
 register access waits while the core is in reset and while the block initialises, so ``STATUS`` bit 0 is not used. An
-access that ``rst_n`` meets is answered once (see Resets). ``MBIST_RESULT`` bits [3:0] are the rate banks 0 to 3,
+access that ``rst_n`` meets is answered once (see Resets). Window accesses (``WINDOW_RATE_LOW``,
+``WINDOW_FLOW_WORD``) also wait while BIST runs and until the sweep after it ends, and are then performed. Other
+registers answer during BIST. ``MBIST_RESULT`` bits [3:0] are the rate banks 0 to 3,
 [5:4] the bucket banks 0 and 1, and [9:6] the flow banks 0 to 3.
 
 Rate word: ``rc`` [13:0], ``rt`` [27:14], ``alpha`` [39:28], ``last`` [63:40]. Flow word: link or own flow ID
@@ -433,7 +439,8 @@ until it is written or reset. A write loads the written 32-bit value V. It is ap
 in which the core decodes the access. The counter holds V after the edge that ends cycle W, and the increment of
 cycle W is dropped. Increments from cycle W + 1 on add to V. In every cycle in which the core reset is asserted the
 counters clear, even when a write is applied or a counter is saturated in that cycle. Counter writes are taken
-during memory BIST like those of the parameter registers, and no events are counted then.
+during memory BIST like those of the parameter registers, and no events are counted then. A grant that transfers
+after ``mbist_mode`` rises, before the ports close, is counted.
 
 At the ports the outcome is a bound, because the request synchronizer resolves in either of two cycles and events
 accepted before a write may still wait in a lane. Take a counter written with V and read later, with no other write
@@ -450,13 +457,14 @@ within the bound above. One whose ``reg_ack`` rises before the sweep ends was ap
 counter reads 0 after the reset. A read in the first access after a write of V returns V plus the events counted
 since, within the bound above.
 
-Releases 1.0 and 1.1 have read-only counters that wrap at 2^32, and ignore writes to them. Release 1.2 has the
-counters described here. Every other register, and the register latency, is the same in all three.
+Releases 1.0 and 1.1 have read-only counters that wrap at 2^32, and ignore writes to them. Releases 1.2 and 1.3 have
+the counters described here.
 
 Register latency. A register access takes two synchronizer delays each way plus the core access. A window access
 waits for a slot of the bank. A rate bank gives the access a slot after at most 8 cycles of waiting, at the cost of
 one lane event or of one wheel pop when the wheel is reading that bank, and the flow banks do the same. The worst case from ``reg_req`` rising to ``reg_ack`` rising is
-6 ``reg_clk`` cycles plus 24 ``clk`` cycles (60 ns) outside reset and initialisation, at any traffic load.
+6 ``reg_clk`` cycles plus 24 ``clk`` cycles (60 ns) at any traffic load, outside reset and initialisation, and for a
+window access also outside BIST.
 
 Resets
 ------
@@ -506,7 +514,8 @@ and write 1 up; read 1 and write 0 up; read 0 and write 1 down; read 1 and write
 when it ends, about 2,530 cycles after ``mbist_mode`` rises, and ``mbist_fail`` is then high if any macro failed.
 Both stay until ``mbist_mode`` falls, after which ``mbist_done`` and ``mbist_fail`` are low and ``MBIST_RESULT``
 keeps the result until the next BIST or ``rst_n``. Traffic before the BIST is lost, so the host should drain the
-block first.
+block first. ``mbist_mode`` is a level. BIST runs whenever it is high outside ``rst_n``, ``rst_n`` restarts a BIST in
+progress, and a sweep that BIST interrupts runs again after it.
 
 ``cn_ready``, ``rtt_ready`` and ``txr_ready`` can still be high at the first three ``clk`` edges after
 ``mbist_mode`` rises, or the first four when the synchronizer takes it an edge later. From the next edge, at which

@@ -211,25 +211,14 @@ belongs to an access held across the reset, which is served as usual. The state 
 not through ``bist_active``, because BIST lets the core take accesses a cycle after the reset, before an answered
 level could fall.
 
-Counters ECO
-------------
+Counters
+--------
 
-Release 1.2 makes ``EVENT_COUNT``, ``GRANT_COUNT`` and ``WAIT_COUNT`` writable and saturating (Interface, Counters)
-as an ECO on release 1.1's routed database. ``rtl/`` stays as released, and the change is a patch to
-``psch_regs`` in ``eco/counters``. No register, port, clock, crossing, memory or scan cell is added, so the chains,
-the clock trees and the pins of the timing views stay as released.
-
-The kit has no flop with a synchronous reset, so synthesis folds the core reset into the logic ahead of each
-counter's D pin, and that logic gives 0 in every reset cycle. The ECO adds logic after it:
-
-- a write select per counter, decoded from ``state`` (the decode cycle), ``access_write`` and ``access_address``;
-- a saturation select per counter, high when bit 31 of the count is set and bit 31 of the next count is clear.
-  The increment is at most 7, so bit 31 falls only on a carry out;
-- one gate per bit that takes ``access_wdata`` under the write select, all ones under the saturation select, and
-  the released next count otherwise.
-
-Both selects are gated by the core reset, so reset keeps priority over the write and over saturation, as the
-patched RTL gives. The logic sits beside the counter registers in the register-file region near the north edge.
+``EVENT_COUNT``, ``GRANT_COUNT`` and ``WAIT_COUNT`` sit in ``psch_regs`` (Interface, Counters). Each takes the sum
+of its count and the cycle's increment, one bit wider than the count. A write of the counter's address in the decode
+cycle of the access loads ``access_wdata`` and drops that cycle's increment, a carry out of the sum stores all ones,
+and the core reset clears the counter ahead of both. The lanes' applied events are held for a cycle in ``event_increment_held``, so the
+event counter's adder has no lane logic in front of it.
 
 Internal interfaces
 -------------------
