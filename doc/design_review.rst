@@ -163,7 +163,7 @@ ECO (release 1.2).
        cycle then loads the write data. A bench reset of 4 cycles hides it.
      - serious
      - Reset keeps priority over the write and over saturation. Both selects are gated by the core reset.
-     - equivalence and the RTL check of the ECO's netlist against the patched RTL (``signoff/psch_counters.toml``);
+     - equivalence and the RTL check of the final netlist against the RTL (``signoff/psch.toml``);
        ``test=counters``, which asserts ``rst_n`` while ``GRANT_COUNT`` is saturated and counting and while a counter
        write is in its decode cycle
    * - E2
@@ -179,8 +179,9 @@ ECO (release 1.2).
        place the first new cell.
      - minor
      - The ECO starts from the timing ECO's routed database before fill and fills again afterwards.
-     - the ECO run's placement step (``flow/eco_counters.tcl``); ``placement`` under ``[frozen]`` in
-       ``signoff/psch_counters.toml``
+     - the ECO run's placement step (``flow/eco_counters.tcl``) and ``placement`` under ``[frozen]`` in
+       ``signoff/psch_counters.toml``, both at commit 5856bdc, where release 1.2 was built as an ECO. Release 1.3 is
+       laid out from its RTL, so neither applies to it
    * - E4
      - The timing ECO as it stands upsizes and unlocks start cells on ``access_wdata``, its router retry strips
        untouched nets (run t6 stopped on an untouched scan-enable net beside the register file), and its 12 ps hold
@@ -188,5 +189,5 @@ ECO (release 1.2).
      - minor
      - Start cells untouched and new buffers only, hold to the release's 10 ps margin, and any net that a router retry
        strips named in the run record and allowed for in the goal.
-     - the goals on ``cells_resized``, ``cells_moved`` and ``nets_rerouted`` in ``signoff/psch_counters.toml``; the
-       run record's list of rerouted nets
+     - the goals on ``cells_resized``, ``cells_moved`` and ``nets_rerouted`` in ``signoff/psch_counters.toml`` and the
+       run record's list of rerouted nets, at commit 5856bdc

@@ -195,9 +195,10 @@ synchronizers, so in test mode ``rst_n`` and ``reg_rst_n`` act directly.
      - alone, it clears
    * - ``rst_n``
      - 4 ``clk`` cycles with ``clk`` running
-     - every ``clk`` register, then the initialisation sweep writes all ten SRAMs in 256 cycles. The event ports
-       are not ready from at most 3 cycles after ``rst_n`` falls until the sweep ends, and transfers in flight are
-       lost. A register access in progress is abandoned.
+     - every ``clk`` register, then the initialisation sweep writes all ten SRAMs in 256 cycles. ``cn_ready``,
+       ``rtt_ready`` and ``txr_ready`` are low from the third ``clk`` edge after ``rst_n`` falls (the fourth when the
+       synchronizer takes it an edge later) until the sweep ends, and words in flight are lost. A register access
+       that the reset meets is answered once.
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles with ``reg_clk`` running
      - the register port front end only (``reg_ack`` low). An access that the core had already taken completes
