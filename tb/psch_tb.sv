@@ -11,8 +11,13 @@ module psch_tb;
   localparam real REG_WATCHDOG_NS = 8000.0;
   localparam longint OPEN_END = 64'sh3FFF_FFFF_FFFF_FFFF;
 
-  // No latency is given from mbist_mode to the ports, so transfers in these first cycles count as lost.
+  // A grant in these first cycles after mbist_mode rises counts as lost.
   localparam longint BIST_SETTLE = 6;
+
+  // Clk edges after rst_n falls, and after mbist_mode rises, at which an event or request port may still accept a
+  // word that is then lost (Interface, Resets and Memory BIST)
+  localparam longint RESET_READY_EDGES = 2;
+  localparam longint BIST_READY_EDGES = 3;
 
   // RUN SETTINGS
   string test_name;
@@ -297,10 +302,14 @@ module psch_tb;
   bit previous_rst_n;
   bit in_core_reset;
   longint reset_fall;
+  longint reset_quiet;
+  realtime reset_fall_time;
   longint reset_release;
   bit previous_mbist;
   bit in_bist;
   longint bist_rise;
+  longint bist_quiet;
+  realtime bist_rise_time;
   longint bist_fall;
   bit grant_shown;
   longint grant_first;
@@ -667,13 +676,17 @@ module psch_tb;
   function automatic void monitor_edge();
     longint c;
     bit lost;
+    bit intake_lost;
     bit quiet;
     bit grant_allowed;
     c = cycle;
 
     // Core reset
+    // Edge 0 is the last clk rise at or before the fall, and the level seen here is the one that the next rise
+    // samples, so the ports turn quiet one cycle sooner when the fall came before the last rise.
     if (!rst_n && previous_rst_n) begin
       reset_fall = c;
+      reset_quiet = c + RESET_READY_EDGES - (reset_fall_time < clk_rise_time ? 1 : 0);
       in_core_reset = 1'b1;
       grant_shown = 1'b0;
       model_core_reset(c);
@@ -692,6 +705,7 @@ module psch_tb;
     // Memory BIST
     if (mbist_mode && !previous_mbist) begin
       bist_rise = c;
+      bist_quiet = c + BIST_READY_EDGES - (bist_rise_time < clk_rise_time ? 1 : 0);
       in_bist = 1'b1;
       grant_shown = 1'b0;
       now_known = 1'b0;
@@ -704,8 +718,9 @@ module psch_tb;
     previous_mbist = mbist_mode;
 
     lost = (in_core_reset && c < reset_fall + 3) || (in_bist && c < bist_rise + BIST_SETTLE);
-    quiet = (in_core_reset && c >= reset_fall + 3) || (!in_core_reset && c < reset_release + 256) ||
-            (in_bist && c >= bist_rise + BIST_SETTLE) || (!in_bist && c < bist_fall + 256);
+    intake_lost = (in_core_reset && c < reset_quiet) || (in_bist && c < bist_quiet);
+    quiet = (in_core_reset && c >= reset_quiet) || (!in_core_reset && c < reset_release + 256) ||
+            (in_bist && c >= bist_quiet) || (!in_bist && c < bist_fall + 256);
     grant_allowed = !(in_core_reset && c >= reset_fall + 3);
 
     if (quiet && (cn_ready || rtt_ready || txr_ready))
@@ -741,8 +756,8 @@ module psch_tb;
     end else if (grant_shown) fail("grant_valid fell before the transfer");
 
     // Events and requests; a notification goes ahead of a sample of the same cycle
-    if (trace_flow < FLOWS) trace_edge(c, lost);
-    if (!lost) begin
+    if (trace_flow < FLOWS) trace_edge(c, intake_lost);
+    if (!intake_lost) begin
       if (cn_valid && cn_ready) model_cn(cn_data, c);
       if (rtt_valid && rtt_ready) model_rtt(rtt_data, c);
       if (txr_valid && txr_ready) model_request(txr_data, c);
@@ -757,6 +772,8 @@ module psch_tb;
   endfunction
 
   always @(negedge clk) if (monitor_on) monitor_edge();
+  always @(negedge rst_n) reset_fall_time = $realtime;
+  always @(posedge mbist_mode) bist_rise_time = $realtime;
 
   // Transfers of one flow, for debugging
   int unsigned trace_flow;
@@ -2301,6 +2318,8 @@ module psch_tb;
       end
     end
 
+    $display("resets: writes held through rst_n answered before the sweep's end %0d, after it %0d", cut_answers[0],
+             cut_answers[1]);
     drain(200000);
     expect_no_grant(64);
     check_counters();
@@ -2329,6 +2348,10 @@ module psch_tb;
       if (completed && data !== new_value)
         fail($sformatf("WINDOW_FLOW reads %h after a completed write of %h", data, new_value));
       reg_expect(REG_QUANTUM, 3000 + 16 * offset);
+    end else if (cut_after_sweep) begin
+      if (data !== new_value)
+        fail($sformatf("WINDOW_FLOW reads %h after a write of %h answered after the sweep (offset %0d)", data, new_value,
+                       offset));
     end else if (data !== 0) fail($sformatf("WINDOW_FLOW reads %h after rst_n, expected 0 (offset %0d)", data, offset));
     window_flow = data;
     window_flow_known = 1'b1;
@@ -2340,15 +2363,26 @@ module psch_tb;
   endtask
 
   realtime cut_request_time;
+  bit cut_after_sweep;           // held through rst_n and answered after the sweep
+  realtime cut_ack_time;
+  int unsigned cut_answers[2];   // held writes answered before and after the sweep's end
 
   // A register write that a reset starts offset cycles into. The host lets go when the reset starts, except that
-  // under rst_n alone it holds the request through the reset at odd offsets, which must then be ignored.
+  // under rst_n alone it holds the request through the reset at odd offsets until reg_ack. At offsets of 3 mod 4 it
+  // also keeps holding an acknowledge that came before the sweep's end until the register latency after it.
   task automatic cut_write(input int kind, input longint offset, input logic [7:0] address, input logic [31:0] value,
                            output bit acknowledged, output bit completed);
     longint start;
+    longint release_cycle;
     real fall_time;
-    real watch_end;
+    real bound;
+    realtime sweep_end;
+    realtime edge_time;
+    realtime drop_time;
+    realtime quiet_from;
     bit hold_request;
+    bit linger;
+    bit previous_ack;
     hold_request = offset % 2 == 1;
     reg_drive_point();
     while (reg_ack) reg_drive_point();
@@ -2358,6 +2392,8 @@ module psch_tb;
     reg_wdata = value;
     start = cycle;
     cut_request_time = $realtime;
+    cut_after_sweep = 1'b0;
+    cut_ack_time = -1.0;
     acknowledged = 1'b0;
     completed = 1'b0;
     fall_time = 0.0;
@@ -2415,17 +2451,68 @@ module psch_tb;
       end
     join
 
-    // A request held through rst_n must be ignored until it falls
+    // HELD THROUGH RST_N
+    // The request is answered exactly once, by a reg_ack that rises before the sweep's end and stays high until
+    // reg_req falls, or by one that rises within the register latency after the sweep's end. The sweep ends at the
+    // clk edge at which the first event or request port turns ready.
     if (kind == 0 && hold_request && !acknowledged) begin
-      watch_end = $realtime + 300.0 * clk_period + 20.0 * reg_period;
-      while ($realtime < watch_end) begin
-        @(negedge reg_clk);
-        if (reg_ack && $realtime - reg_period / 2.0 > fall_time + 3.0 * clk_period + 4.0 * reg_period)
-          fail($sformatf("register request held through rst_n acknowledged after the reset (offset %0d)", offset));
-      end
-      reg_drive_point();
-      reg_req = 1'b0;
-      reg_write = 1'b0;
+      bound = 6.0 * reg_period + 24.0 * clk_period;
+      linger = offset % 4 == 3;
+      sweep_end = -1.0;
+      drop_time = -1.0;
+      previous_ack = 1'b0;
+      fork
+        begin
+          while (!rst_n) @(negedge clk);
+          release_cycle = cycle;
+          @(negedge clk);
+          while (!(cn_ready || rtt_ready || txr_ready)) begin
+            if (cycle > release_cycle + 400) fail($sformatf("no port ready 400 cycles after rst_n (offset %0d)", offset));
+            @(negedge clk);
+          end
+          sweep_end = $realtime - clk_period / 2.0;
+        end
+        forever begin
+          @(negedge reg_clk);
+          edge_time = $realtime - reg_period / 2.0;
+          if (reg_ack && !previous_ack) begin
+            if (cut_ack_time >= 0.0)
+              fail($sformatf("register request held through rst_n answered twice (offset %0d)", offset));
+            cut_ack_time = edge_time;
+          end
+          if (!reg_ack && previous_ack && reg_req)
+            fail($sformatf("reg_ack fell while a request held through rst_n was high (offset %0d)", offset));
+          previous_ack = reg_ack;
+          if (cut_ack_time < 0.0 && sweep_end >= 0.0 && edge_time > sweep_end + bound)
+            fail($sformatf("register request held through rst_n not acknowledged within %0.1f ns of the sweep's end (offset %0d)",
+                           bound, offset));
+
+          // Host lets go
+          if (reg_req && reg_ack && (!linger || sweep_end >= 0.0 && (cut_ack_time >= sweep_end ||
+                                                                      edge_time > sweep_end + bound))) begin
+            reg_drive_point();
+            reg_req = 1'b0;
+            reg_write = 1'b0;
+            drop_time = $realtime;
+          end
+
+          // The acknowledge falls behind the request and stays low
+          if (!reg_req && sweep_end >= 0.0) begin
+            quiet_from = (drop_time > sweep_end ? drop_time : sweep_end) + bound;
+            if (reg_ack && $realtime > quiet_from + reg_period)
+              fail($sformatf("reg_ack still high %0.1f ns after reg_req fell, request held through rst_n (offset %0d)",
+                             $realtime - drop_time, offset));
+            if (!reg_ack && $realtime > quiet_from + 2.0 * reg_period) break;
+          end
+        end
+      join
+      cut_after_sweep = cut_ack_time >= sweep_end;
+      cut_answers[cut_after_sweep]++;
+      acknowledged = 1'b1;
+      completed = 1'b1;
+      if (trace_flow < FLOWS)
+        $display("trace %0d: held write answered %0.1f ns after the sweep's end (offset %0d)", cycle,
+                 cut_ack_time - sweep_end, offset);
     end
     while (reg_ack) @(negedge reg_clk);
   endtask
@@ -2509,7 +2596,8 @@ module psch_tb;
   endtask
 
   // rst_n while GRANT_COUNT is saturated and counting and while a write of EVENT_COUNT is in flight (E1). After the
-  // reset both read 0 plus what they counted since. Under reg_rst_n alone the write is applied whole or not at all.
+  // reset both read 0 plus what they counted since, except that a write held through rst_n and answered after the
+  // sweep counts on from its value. Under reg_rst_n alone the write is applied whole or not at all.
   task automatic counter_reset_trial(input int kind, input longint offset);
     logic [31:0] value;
     logic [31:0] data;
@@ -2524,12 +2612,16 @@ module psch_tb;
       counter_cut_value = value;
       counter_cut_request = cut_request_time;
     end
+    if (cut_after_sweep) counter_anchor(0, 0, value, cut_request_time, cut_ack_time);
 
     // First access after the reset
     reg_read(REG_EVENT_COUNT, data);
     if (kind == 1 && completed && data < 32'h8000_0000)
       fail($sformatf("EVENT_COUNT reads %h after a completed write of %h", data, value));
-    if (kind != 1 && data >= 32'h8000_0000)
+    if (cut_after_sweep && data < 32'h8000_0000)
+      fail($sformatf("EVENT_COUNT reads %h after a write of %h answered after the sweep (offset %0d)", data, value,
+                     offset));
+    if (kind != 1 && !cut_after_sweep && data >= 32'h8000_0000)
       fail($sformatf("EVENT_COUNT reads %h after rst_n cut a write of %h (offset %0d)", data, value, offset));
     reg_read(REG_GRANT_COUNT, data);
     if (kind != 1 && data == 32'hFFFF_FFFF)
@@ -2744,6 +2836,8 @@ module psch_tb;
              counter_reads[0][0], counter_reads[0][1], counter_reads[0][2]);
     $display("counters: GRANT_COUNT reads at the low end, inside and at the high end of the bound %0d %0d %0d",
              counter_reads[1][0], counter_reads[1][1], counter_reads[1][2]);
+    $display("counters: writes held through rst_n answered before the sweep's end %0d, after it %0d", cut_answers[0],
+             cut_answers[1]);
   endtask
 
   // FLOW POPPED AGAIN AT ITS REINSERTION
@@ -3260,8 +3354,10 @@ module psch_tb;
     in_core_reset = 1'b0;
     in_bist = 1'b0;
     reset_fall = -64'sd1000000;
+    reset_quiet = -64'sd1000000;
     reset_release = -64'sd1000000;
     bist_rise = -64'sd1000000;
+    bist_quiet = -64'sd1000000;
     bist_fall = -64'sd1000000;
     grant_shown = 1'b0;
     payload_samples = 0;
@@ -3270,6 +3366,7 @@ module psch_tb;
     reg_reset_release = -64'sd1000000;
     saturation_seen = 1'b0;
     foreach (counter_reads[i, j]) counter_reads[i][j] = 0;
+    cut_answers = '{0, 0};
     grants_seen = 0;
     events_seen = 0;
     accesses = 0;
