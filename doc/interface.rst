@@ -454,7 +454,7 @@ transfer at the port. A grant counts at its transfer, and a request when it star
 A write that ``reg_rst_n`` cuts off is applied whole or not at all, as any write is. A write that ``rst_n`` meets
 (see Resets) and whose ``reg_ack`` rises after the sweep is applied after the sweep, and the counter counts on from V
 within the bound above. One whose ``reg_ack`` rises before the sweep ends was applied before the reset, and the
-counter reads 0 after the reset. A read in the first access after a write of V returns V plus the events counted
+counter counts on from 0 after the reset. A read in the first access after a write of V returns V plus the events counted
 since, within the bound above.
 
 Releases 1.0 and 1.1 have read-only counters that wrap at 2^32, and ignore writes to them. Releases 1.2 and 1.3 have
@@ -486,7 +486,8 @@ Each reset is active low, asynchronous at the pin, and passes a two-flop synchro
        with paced slot 0; slots empty), which takes 256 cycles. ``cn_ready``, ``rtt_ready`` and ``txr_ready`` can
        still be high at the first two ``clk`` edges after ``rst_n`` falls, or the first three when ``rst_n`` falls
        so close to an edge that the synchronizer takes it an edge later. From the next edge, at which the reset
-       reaches the intake, they are low until the sweep ends. A word taken at those edges is lost in flight.
+       reaches the intake, they are low until the sweep ends, and they rise when it ends. A word taken at those edges is
+       lost in flight.
        ``grant_valid`` is low. A register access that the reset meets is answered once, as described below.
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
