@@ -317,6 +317,12 @@ module psch_tb;
   logic [PAYLOAD_BITS-1:0] payload_history[2];
   int unsigned payload_samples;
   longint payload_checks;
+  bit chains_tied;
+  int chain_errors;
+  string chain_message;
+  logic [15:0] scan_sent[$];
+  logic [PAYLOAD_BITS-1:0] crossing_west;
+  logic [PAYLOAD_BITS-1:0] crossing_east;
   bit reg_reset_active;
   real reg_reset_time_ns;
   longint reg_reset_release;
@@ -2187,6 +2193,13 @@ module psch_tb;
   endtask
 
   // SCAN SHIFT
+  // Chain lengths by scan_in bit (Integration notes, Scan chains). Shifts run in whole generator rounds, and the
+  // crossing burst follows the power window.
+  localparam int SHIFT_CYCLES = 4000;
+  localparam int CROSSING_CYCLES = 64;
+  localparam int CHAIN_LENGTH [16] = '{347, 347, 347, 348, 347, 348, 347, 348,
+                                       347, 347, 347, 348, 347, 348, 347, 348};
+
   task automatic stop_clocks();
     @(negedge clk);
     clk_run = 1'b0;
@@ -2222,6 +2235,12 @@ module psch_tb;
     stop_events();
     stop_requests();
     stop_clocks();
+
+    // Four test clock pulses with test_mode low start the shift clock generator at group 0
+    test_run = 1'b1;
+    repeat (4) @(negedge test_clk);
+    test_run = 1'b0;
+    #(test_period);
     test_mode = 1'b1;
     #(test_period);
     start_clocks();
@@ -2238,14 +2257,60 @@ module psch_tb;
     #(test_period);
     scan_en = 1'b1;
     #(test_period);
+    // Group g shifts at the test clock rises k with k mod 4 = g. Where the flow has stitched the chains, scan_out
+    // returns scan_in after the chain's length of shifts. Where it has not, scan_out is tied low, and the crossing
+    // stages show the shift clocks instead: the west stage takes tx_payload_in on shift_clk0 and the east stage
+    // passes it to tx_payload_out on shift_clk3, three test clock cycles later.
+    chains_tied = 1'b1;
+    chain_errors = 0;
+    scan_sent.delete();
+    crossing_east = tx_payload_out;
     $display("FIGURE shift_start_ns %0.1f", $realtime);
     test_run = 1'b1;
-    repeat (4000) begin
+    for (int k = 0; k < SHIFT_CYCLES + CROSSING_CYCLES; k++) begin
+      scan_sent.push_back(scan_in);
+      if (k % 4 == 3) crossing_east = crossing_west;
+      if (k % 4 == 0) crossing_west = tx_payload_in;
       @(negedge test_clk);
+
+      // Chains
+      if (scan_out !== 16'h0) chains_tied = 1'b0;
+      for (int chain = 0; chain < 16; chain++) begin
+        int group;
+        int shifts;
+        logic expected;
+        group = chain / 4;
+        shifts = (k >= group) ? (k - group) / 4 + 1 : 0;
+        if (shifts < CHAIN_LENGTH[chain]) continue;
+        expected = scan_sent[4 * (shifts - CHAIN_LENGTH[chain]) + group][chain] ^ 1'(CHAIN_LENGTH[chain] % 2);
+        if (scan_out[chain] !== expected) begin
+          if (chain_errors == 0)
+            chain_message = $sformatf("scan_out[%0d] is %b after %0d shifts of chain %0d, expected %b", chain,
+                                      scan_out[chain], shifts, chain, expected);
+          chain_errors++;
+        end
+      end
+
+      // Crossing stages, where no chain is stitched
+      if (k >= SHIFT_CYCLES && chains_tied && tx_payload_out !== crossing_east)
+        fail($sformatf("tx_payload_out in shift at test clock cycle %0d (group %0d) is not the tx_payload_in of the last shift_clk0 edge before the last shift_clk3 edge (bits %h)",
+                       k, k % 4, tx_payload_out ^ crossing_east));
+
+      if (k == SHIFT_CYCLES - 1) $display("FIGURE shift_end_ns %0.1f", $realtime);
       scan_in = 16'(rand32());
+      if (k >= SHIFT_CYCLES - 1)
+        for (int i = 0; i < PAYLOAD_BITS; i += 32) tx_payload_in[i +: 32] = rand32();
     end
     test_run = 1'b0;
-    $display("FIGURE shift_end_ns %0.1f", $realtime);
+    if (!chains_tied && chain_errors > 0)
+      fail($sformatf("%0d scan_out mismatches over %0d shift cycles, first: %s", chain_errors,
+                     SHIFT_CYCLES + CROSSING_CYCLES, chain_message));
+    if (chains_tied)
+      $display("shift: %0d test clock cycles, scan_out tied low, crossing stages checked",
+               SHIFT_CYCLES + CROSSING_CYCLES);
+    else
+      $display("shift: %0d test clock cycles, %0d scan_out mismatches", SHIFT_CYCLES + CROSSING_CYCLES,
+               chain_errors);
     #(test_period);
     scan_en = 1'b0;
     #(test_period);
