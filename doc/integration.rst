@@ -3,36 +3,33 @@ Integration notes
 
 These notes are for the chip team that places Karlstad-PSCH in the NIC and for the test engineers. The block is one
 flat ASAP7 macro of 216 x 108 um with ten SRAMs inside. The port list and register map are in the interface note.
-The views of release 1.2 come from run t19, the clean-checkout run of the counters ECO in ``runs/t19_release.rst``.
-Figures below come from that run where it names them, and otherwise from run t15, release 1.1's clean-checkout run
-in ``runs/t15_release.rst``, which release 1.2 keeps outside the counters.
+The views of release 1.3 come from run t20, its clean-checkout run in ``runs/t20_release.rst``, and the figures
+below from that run unless they name another.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 is release 1.1 with writable, saturating event counters, made as an ECO on release 1.1's routed
-database. What changes for the integrator:
+Release 1.3 has release 1.2's function, with its writable and saturating counters, and five faults at the ports
+mended. It is laid out anew from its RTL by the project's flow. What changes for the integrator:
 
-- ``EVENT_COUNT``, ``GRANT_COUNT`` and ``WAIT_COUNT`` are RW. A write loads the count, and a count stops at
-  0xFFFFFFFF instead of wrapping (Interface, Counters). Software that wrote these addresses under release 1.1
-  had no effect and now sets the counters.
-- About 170 cells were added in the register-file region near the north edge, and the nets beside them rerouted.
-
-What does not change:
-
-- ports, pin shapes, pin order, outline and supply straps, held by the frozen check of the ECO's sign-off;
-- the clock trees and the scan chains: ``scan_chains.txt`` is release 1.1's, and a tester program written for
-  release 1.1 runs unchanged;
-- the constraints, and the LEF, which is release 1.1's byte for byte;
-- the timing views, within 3.7 ps of release 1.1's in every table at SS, TT and FF
-  (``scripts/liberty_compare.py``, run t19). The largest change is the clock-to-output of ``scan_out[5]``, whose
-  wire the router rerouted beside the new cells. Every functional port is within 0.4 ps.
+- ``cn_ready``, ``rtt_ready`` and ``txr_ready`` pass one gate after their flop, which drops them at the edge at
+  which a reset reaches the intake. They are high at no more than two ``clk`` edges after ``rst_n`` falls and three
+  after ``mbist_mode`` rises, one more when the synchronizer takes the change an edge later (Interface, Resets and
+  Memory BIST).
+- A register access that ``rst_n`` meets is answered once. A host that holds ``reg_req`` through the reset gets
+  ``reg_ack`` within the register latency after the sweep, and a write of that kind is applied then.
+- Requests accepted before a ``SLOT_SHIFT`` or ``NOW`` write is pending are granted at the old width, and the change
+  waits for the request queue to drain. Rate events and requests of a flow that the wheel pops at every reinsertion
+  are applied, and a request costs one pop for each list operation (Interface, Timer wheel).
+- Placement, clock trees and wires are new, and with them the scan chain order, the timing views and the SPEF. A
+  tester program must take release 1.3's ``scan_chains.txt``. The pins, outline and supply straps follow the same
+  pin plan and floorplan, which ``make handoff-check`` holds the LEF to.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds the views below into ``build/handoff/`` from the final database (the flow variant
-``counters``, the ECO's) and from its sign-off run's own extraction, and ``make handoff-check`` reads them back. ``MANIFEST`` lists each file
+``eco``, after the timing ECO) and from its sign-off run's own extraction, and ``make handoff-check`` reads them back. ``MANIFEST`` lists each file
 with its SHA-256 and the commit.
 
 .. list-table::
