@@ -2047,10 +2047,18 @@ module psch_tb;
   endtask
 
   // MEMORY BIST
+  // March C- on 256 words: ten operations a word, one a cycle
+  localparam longint MARCH_CYCLES = 2560;
+
   task automatic run_mbist();
     logic [31:0] data;
     logic [63:0] word;
     longint start;
+    longint raised;
+    longint bist_length;
+    bit done_seen;
+    bit stopped_last;
+    int stopped_early;
     int unsigned flow;
     reset_both(8, 4);
     payload_on = 1'b1;
@@ -2078,6 +2086,7 @@ module psch_tb;
     // BIST with the event ports offered
     drive_point();
     mbist_mode = 1'b1;
+    raised = cycle;
     $display("mbist: mbist_mode raised at cycle %0d", cycle);
     wait_cycles(4);
     cn_percent = 100;
@@ -2092,6 +2101,7 @@ module psch_tb;
     end
     if (cycle - start < 2560) fail($sformatf("mbist_done after only %0d cycles", cycle - start));
     $display("mbist: done after %0d cycles", cycle - start);
+    bist_length = cycle - raised;
     wait_cycles(2);
     if (mbist_fail) fail("mbist_fail high on fault-free memories");
     mbist_result = 32'h0001_0000;
@@ -2127,6 +2137,50 @@ module psch_tb;
     drain(200000);
     expect_no_grant(64);
     check_counters();
+
+    // BIST stopped at its end: mbist_mode falls one cycle earlier in each trial, from the cycle at which mbist_done
+    // rose, until mbist_done no longer rises before the fall reaches the controller. The test stopped in its last cycle must leave nothing behind, so
+    // the next BIST ends only after a whole March C- test.
+    stopped_last = 1'b0;
+    for (int early = 1; early <= 6 && !stopped_last; early++) begin
+      drive_point();
+      mbist_mode = 1'b1;
+      raised = cycle;
+      done_seen = 1'b0;
+      while (cycle < raised + bist_length - early) begin
+        @(negedge clk);
+        if (mbist_done) done_seen = 1'b1;
+      end
+      drive_point();
+      mbist_mode = 1'b0;
+      repeat (6) begin
+        @(negedge clk);
+        if (mbist_done) done_seen = 1'b1;
+      end
+      wait_ready();
+      stopped_last = !done_seen;
+      stopped_early = early;
+    end
+    if (!stopped_last) fail("mbist_done rose in every BIST stopped up to 6 cycles before its end");
+    $display("mbist: BIST stopped %0d cycles before its end without mbist_done", stopped_early);
+    drive_point();
+    mbist_mode = 1'b1;
+    raised = cycle;
+    while (!mbist_done) begin
+      @(negedge clk);
+      if (cycle - raised > 8000) fail("mbist_done not raised 8,000 cycles after mbist_mode");
+    end
+    if (cycle - raised < MARCH_CYCLES)
+      fail($sformatf("mbist_done after %0d cycles in a BIST that follows one stopped at its end, before the %0d operations of March C-",
+                     cycle - raised, MARCH_CYCLES));
+    $display("mbist: done after %0d cycles following a BIST stopped at its end", cycle - raised);
+    wait_cycles(2);
+    if (mbist_fail) fail("mbist_fail high on fault-free memories");
+    reg_expect(REG_MBIST_RESULT, 32'h0001_0000);
+    drive_point();
+    mbist_mode = 1'b0;
+    wait_cycles(4);
+    wait_ready();
   endtask
 
   // WORKLOAD
@@ -2215,6 +2269,7 @@ module psch_tb;
   endtask
 
   task automatic run_shift();
+    realtime request_start;
     reset_both(8, 4);
     payload_on = 1'b1;
     grant_mode = 1;
@@ -2249,6 +2304,30 @@ module psch_tb;
     wait_cycles(1500);
     drain(200000);
     check_counters();
+
+    // reg_rst_n of the minimum length in capture mode, where test_mode bypasses its synchronizer, with an
+    // acknowledged read of ID still held: reg_ack must be low by the end of the reset
+    reg_drive_point();
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = REG_ID;
+    request_start = $realtime;
+    while (!reg_ack) begin
+      @(negedge reg_clk);
+      if ($realtime - request_start > REG_WATCHDOG_NS) fail("no reg_ack for a read of ID in capture mode");
+    end
+    reg_drive_point();
+    reg_rst_n = 1'b0;
+    reg_reset_active = 1'b1;
+    reg_reset_time_ns = $realtime;
+    repeat (4) @(negedge reg_clk);
+    if (reg_ack) fail("reg_ack still high at the end of a 4-cycle reg_rst_n in capture mode");
+    reg_drive_point();
+    reg_req = 1'b0;
+    reg_rst_n = 1'b1;
+    reg_reset_active = 1'b0;
+    reg_reset_release = cycle;
+    reg_expect(REG_ID, ID_VALUE);
 
     // Shift: the functional clocks stop low before scan_en rises
     payload_on = 1'b0;
@@ -2927,36 +3006,45 @@ module psch_tb;
     longint grants;
     bit granted;
 
-    // Events: flow 100 backlogged with 10-byte grants in 2-cycle slots, so that it is popped again as soon as it is
-    // reinserted. Flow 104 shares its lane at two and four lanes, flow 101 does not.
-    reset_both(8, 4);
-    payload_on = 1'b1;
-    grant_mode = 2;
-    wait_ready();
-    configure(1, 10, 40);
-    send_txr({22'(BYTES_MAX), 10'd100});
-    wait_cycles(300);
-    reg_expect(REG_EVENT_COUNT, 32'h0);
-    grants = grants_seen;
-    fork
-      begin
-        send_cn({20'h0, 2'd0, 10'd100});
-        send_cn({20'h0, 2'd0, 10'd104});
-      end
-      begin
-        wait_cycles(2);
-        send_rtt({14'h0, 24'd100, 10'd101});
-      end
-    join
-    sent = cycle;
-    do begin
-      reg_read(REG_EVENT_COUNT, data);
-    end while (data < 3 && access_ack + 60 < sent + HOLD_EVENT_CYCLES);
-    $display("hold_pop: EVENT_COUNT %0d of 3, %0d cycles after the events, %0d grants of flow 100 meanwhile", data,
-             access_ack - sent, grants_seen - grants);
-    if (data < 3)
-      fail($sformatf("rate events not applied within %0d cycles while flow 100 is popped at every reinsertion: EVENT_COUNT reads %0d of 3 (flows 100 and 104 in one lane, 101 in another), %0d grants of flow 100 meanwhile",
-                     HOLD_EVENT_CYCLES, data, grants_seen - grants));
+    // Events: a flow of each rate bank in turn (flow 100 first) backlogged with 10-byte grants in 2-cycle slots, so
+    // that it is popped again as soon as it is reinserted. The flow 4 above it shares its lane at two and four
+    // lanes, the next flow does not.
+    for (int bank = 0; bank < 4; bank++) begin
+      int unsigned flow;
+      int unsigned partner;
+      int unsigned other;
+      flow = 100 + bank;
+      partner = flow + 4;
+      other = 100 + (bank + 1) % 4;
+      reset_both(8, 4);
+      payload_on = 1'b1;
+      grant_mode = 2;
+      wait_ready();
+      configure(1, 10, 40);
+      send_txr({22'(BYTES_MAX), 10'(flow)});
+      wait_cycles(300);
+      reg_expect(REG_EVENT_COUNT, 32'h0);
+      grants = grants_seen;
+      fork
+        begin
+          send_cn({20'h0, 2'd0, 10'(flow)});
+          send_cn({20'h0, 2'd0, 10'(partner)});
+        end
+        begin
+          wait_cycles(2);
+          send_rtt({14'h0, 24'd100, 10'(other)});
+        end
+      join
+      sent = cycle;
+      do begin
+        reg_read(REG_EVENT_COUNT, data);
+      end while (data < 3 && access_ack + 60 < sent + HOLD_EVENT_CYCLES);
+      $display("hold_pop: EVENT_COUNT %0d of 3, %0d cycles after the events, %0d grants of flow %0d meanwhile", data,
+               access_ack - sent, grants_seen - grants, flow);
+      if (data < 3)
+        fail($sformatf("rate events not applied within %0d cycles while flow %0d is popped at every reinsertion: EVENT_COUNT reads %0d of 3 (flows %0d and %0d in one lane, %0d in another), %0d grants of flow %0d meanwhile",
+                       HOLD_EVENT_CYCLES, flow, data, flow, partner, other, grants_seen - grants, flow));
+    end
 
     // Requests: one for the backlogged flow and one for an idle flow behind it. All of flow 100's grants are 10
     // bytes, so its pending bytes end in 5 once its request is added, whatever the grants in flight.
