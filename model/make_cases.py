@@ -458,10 +458,12 @@ def rate_clamps():
     case.write(m.MIN_RATE, 9000)
     case.write(m.MAX_RATE, 8000)
     case.rtt(43, 5)
-    case.congestion(44, m.CONGESTED)
+    for flow in (44, 49, 46, 47):
+        case.congestion(flow, m.CONGESTED)
     case.wait(64)
     case.expect_rate(43, m.pack_rate(8000, 8000, 4095, 5))
-    case.expect_rate(44)
+    for flow in (44, 49, 46, 47):
+        case.expect_rate(flow, m.pack_rate(8000, 8000, 4095, 0))
 
     case.write(m.MIN_RATE, 500)
     case.write(m.MAX_RATE, 16000)
