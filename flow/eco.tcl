@@ -186,6 +186,7 @@ foreach net [dict values $nets] {
   }
 }
 puts "psch eco: [dict size $nets] nets to route again"
+set ::psch_route_nets $nets
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # With PSCH_ECO_FULL_ROUTE = 1 every signal net loses its wires and the detailed router routes the whole
@@ -221,6 +222,10 @@ append_env_var droute_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var droute_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 # On a routed block the router can stop with DRT-1231 (a pin without an access point) on a net that the repair
 # did not touch. The wires of each such pin's net then go too, and the router runs again, four times at most.
+# The stopped run leaves the wires that it had drawn, violations included, and a new run takes them as fixed:
+# run t20's first pass stopped at 60% of its first iteration and kept 265 violations through 64 iterations of
+# the next. So every net of the pass loses its wires again before each new run. A route that ends with any
+# violation stops the flow.
 proc psch_eco_route {droute_args} {
   set block [ord::get_db_block]
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
@@ -232,6 +237,10 @@ proc psch_eco_route {droute_args} {
       # Anything else that stopped the router shows as unrouted nets in the check below.
       if {$message ne ""} {
         puts "psch eco: detailed_route returned: $message"
+      }
+      set counts [regexp -all -inline {Number of violations = (\d+)} $output]
+      if {[llength $counts] > 0 && [lindex $counts end] != 0} {
+        error "eco: detailed routing ended with [lindex $counts end] violations"
       }
       return
     }
@@ -247,11 +256,15 @@ proc psch_eco_route {droute_args} {
       }
       set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
       puts "psch eco: DRT-1231 at $pin, routing [$net getName] again (attempt $attempt)"
+      dict set ::psch_route_nets [$net getName] $net
+    }
+    foreach net [dict values $::psch_route_nets] {
       set wire [$net getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
       }
     }
+    puts "psch eco: wires of [dict size $::psch_route_nets] nets taken off for the next run"
   }
   error "eco: detailed routing failed after four attempts"
 }

@@ -74,6 +74,7 @@ The figures below come from the runs in `runs/`, each on the commit that its rec
 | `flow/` | OpenROAD-flow-scripts configuration, floorplan generator and hooks; `flow/dft/` inserts scan |
 | `signoff/` | sign-off configuration; `psch.limits.toml` holds the specification's limits |
 | `doc/` | specification, interface, integration notes, design review, test plan |
+| `eco/` | the patches of release 1.2's counters ECO, built at commit 5856bdc |
 | `runs/` | run table, run records, layout picture and report excerpts |
 
 ## Tools
@@ -91,16 +92,12 @@ is the project's sign-off. Python packages are listed in `requirements.txt`.
 | `make bench` | `signoff run signoff/psch.toml --only lock,design,bench,mutants,coverage` |
 | `make route`, `make final` | clock trees, scan order by tree leaf, global route with a bounded timing repair (`flow/grt.tcl`), detailed routing, fill and GDS; hold repair takes the kit's hold-buffer cells (`flow/hold_cells.tcl`) |
 | `make eco` | the timing ECO on the routed database (`flow/eco.tcl`): setup, hold to 12 ps and slew on the flow's own extraction, repeaters on a long `test_clk` trunk, a second pass for hold in scan shift at the fast corner, a third for hold on an extraction of the result, then fill, final and GDS in the flow variant `eco`, which is the signed-off layout |
-| `make signoff` | every stage from the committed files to GDS and the timing ECO (`FINAL_VARIANT=base` takes the layout without it), `signoff run` on `signoff/psch.toml` and the shift workload (`signoff/psch_shift.toml`, power and IR), then the scan flush, four-state, SLVT share, floorplan, group skew, SRAM power, hold-buffer and hold-cause scripts on the final database; beside it `make signoff-counters` |
-| `make counters-copy`, `counters-synth`, `counters-count` | the patches of `eco/counters` applied to a copy of `rtl`, `tb`, `model`, `tests` and `design.json` under `build/eco/counters`, its synthesis in the flow variant `counters`, and the change's cells against release 1.1's |
-| `make counters-layout` | the counters ECO on release 1.1's routed database (`flow/eco_counters.tcl`), then fill, final and GDS in the flow variant `counters` |
-| `make signoff-counters` | both ECO configurations (`signoff/psch_counters.toml`, `signoff/psch_counters_shift.toml`) in full, and the project's scripts on the ECO's database |
-| `make counters-image` | the ECO's final layout with its cells in red |
+| `make signoff` | every stage from the committed files to GDS and the timing ECO (`FINAL_VARIANT=base` takes the layout without it), `signoff run` on `signoff/psch.toml` and the shift workload (`signoff/psch_shift.toml`, power and IR), then the scan flush, four-state, SLVT share, floorplan, group skew, SRAM power, hold-buffer and hold-cause scripts on the final database |
 | `make group-skew` | mean clock arrival of the four group trees at SS, at most 30 ps apart |
 | `make macro-power` | each SRAM's access rate and power in both sign-off workloads against the specification's figures; fails where `macro_mw` falls short |
 | `make hold-buffers` | the hold buffers of the final database by what they serve, and the modes and corners that need them |
 | `make hold-causes` | each hold-buffer chain's worst hold path at FF taken apart: hold time, clock skew, common-path credit, the path's own delay |
-| `make handoff` | GDS, LEF, late and early Liberty at SS, TT and FF, netlists, SPEF and SDC of the counters ECO's layout under `build/handoff/` (`HANDOFF_VARIANT=eco HANDOFF_SIGNOFF=build/signoff/psch` writes release 1.1's) |
+| `make handoff` | GDS, LEF, late and early Liberty at SS, TT and FF, netlists, SPEF and SDC of the final layout under `build/handoff/` |
 | `make handoff-check` | the Liberty models read back against the netlist with its SPEF at SS and FF, and the LEF held to the pin plan, the pin spacing rules and the power feed points |
 | `make four-state` | Icarus four-state simulation: no control output unknown after reset |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
@@ -109,6 +106,11 @@ is the project's sign-off. Python packages are listed in `requirements.txt`.
 | `scripts/release_compare.py` | two signed-off builds side by side, as in `runs/t15_release.rst` and `runs/t19_release.rst` |
 | `scripts/liberty_compare.py` | two timing models side by side, the largest change of any table |
 | `scripts/drc_windows.py` | distinct DRC windows that sign-off runs of one GDS reached, as in `runs/t8_rebuild_eco.rst` (run with `$PYTHON_EXE`, which has the `klayout` module) |
+
+Release 1.2's counters ECO is no longer built. Its patches (`eco/counters`), layout scripts (`flow/eco_counters.tcl`,
+`flow/eco_marks.tcl`), copy and count scripts (`scripts/eco_copy.py`, `scripts/eco_count.py`) and sign-off
+configurations (`signoff/psch_counters.toml`, `signoff/psch_counters_shift.toml`) stay in the tree and run at commit
+5856bdc, through `make counters-layout`, `make signoff-counters` and `make counters-image` there.
 
 Stages rerun when the content of their inputs changes, so `build/` may be kept between checkouts. The Makefile pins
 the thread counts (8 for the flow, 6 for the timing ECO), since placement, the tree builder and the routers repeat
