@@ -166,9 +166,10 @@ registers and ``ai`` is ``AI_STEP``.
    * - any other RTT sample
      - ``rc = rc + ai``, ``last = r``
 
-The congested update uses ``alpha`` from before the event, and the result fits in 12 bits because ``g`` is at least 1.
-After every event but the reserved type, ``rc`` and ``rt`` are clamped: a value below ``MIN_RATE`` becomes ``MIN_RATE``, and then a value
-above ``MAX_RATE`` becomes ``MAX_RATE``. The clamp uses the registers' values when the event is computed.
+The congested update uses ``alpha`` from before the event, and the result fits in 12 bits because ``g`` is at least
+1. After every event but the reserved type, ``rc`` and ``rt`` are clamped: a value below ``MIN_RATE`` becomes
+``MIN_RATE``, and then a value above ``MAX_RATE`` becomes ``MAX_RATE``. The clamp uses the registers' values when
+the event is computed.
 
 An accepted event waits in its lane for the events ahead of it, for a read slot of its rate bank that no pop and no
 register access takes, and, while its flow is between a pop and the reinsertion, for the reinsertion write (at most
@@ -235,12 +236,13 @@ the port at most 8 cycles after its pop while ``grant_ready`` is high. ``now`` i
 that waits on ``grant_ready`` delays every later grant and does not shorten any gap.
 
 Slot width change. A write to ``SLOT_SHIFT`` that changes k does not take effect at once, and one that leaves k
-unchanged has no effect. A write of the k in use cancels a pending change of k. ``txr_ready`` falls, and the wheel takes the requests already accepted and drains at the old
-width. The new value is applied when the request queue is empty, no flow is queued, no request is held, no popped
-grant waits, and ``now`` has advanced 511 times since the last grant transfer. ``STATUS`` bit 1 is high meanwhile. Every paced slot is then in the past, so no
-flow is released early by the shorter slot. After a reset the count starts at 511, so the first write takes effect
-at once. A write to ``NOW`` is deferred in the same way and then loads the slot counter, which lets a test start near
-the counter's wrap. When both are pending they are applied together.
+unchanged has no effect. A write of the k in use cancels a pending change of k. ``txr_ready`` falls, and the wheel
+takes the requests already accepted and drains at the old width. The new value is applied when the request queue is
+empty, no flow is queued, no request is held, no popped grant waits, and ``now`` has advanced 511 times since the
+last grant transfer. ``STATUS`` bit 1 is high meanwhile. Every paced slot is then in the past, so no flow is
+released early by the shorter slot. After a reset the count starts at 511, so the first write takes effect at once.
+A write to ``NOW`` is deferred in the same way and then loads the slot counter, which lets a test start near the
+counter's wrap. When both are pending they are applied together.
 
 Requests that meet
 ------------------
@@ -452,19 +454,19 @@ V + B + Q and 0xFFFFFFFF. An event of ``EVENT_COUNT`` counts when a lane applies
 transfer at the port. A grant counts at its transfer, and a request when it starts to wait.
 
 A write that ``reg_rst_n`` cuts off is applied whole or not at all, as any write is. A write that ``rst_n`` meets
-(see Resets) and whose ``reg_ack`` rises after the sweep is applied after the sweep, and the counter counts on from V
-within the bound above. One whose ``reg_ack`` rises before the sweep ends was applied before the reset, and the
-counter counts on from 0 after the reset. A read in the first access after a write of V returns V plus the events counted
-since, within the bound above.
+(see Resets) and whose ``reg_ack`` rises after the sweep is applied after the sweep, and the counter counts on from
+V within the bound above. One whose ``reg_ack`` rises before the sweep ends was applied before the reset, and the
+counter counts on from 0 after the reset. A read in the first access after a write of V returns V plus the events
+counted since, within the bound above.
 
 Releases 1.0 and 1.1 have read-only counters that wrap at 2^32, and ignore writes to them. Releases 1.2 and 1.3 have
 the counters described here.
 
 Register latency. A register access takes two synchronizer delays each way plus the core access. A window access
 waits for a slot of the bank. A rate bank gives the access a slot after at most 8 cycles of waiting, at the cost of
-one lane event or of one wheel pop when the wheel is reading that bank, and the flow banks do the same. The worst case from ``reg_req`` rising to ``reg_ack`` rising is
-6 ``reg_clk`` cycles plus 24 ``clk`` cycles (60 ns) at any traffic load, outside reset and initialisation, and for a
-window access also outside BIST.
+one lane event or of one wheel pop when the wheel is reading that bank, and the flow banks do the same. The worst
+case from ``reg_req`` rising to ``reg_ack`` rising is 6 ``reg_clk`` cycles plus 24 ``clk`` cycles (60 ns) at any
+traffic load, outside reset and initialisation, and for a window access also outside BIST.
 
 Resets
 ------

@@ -217,8 +217,8 @@ Counters
 ``EVENT_COUNT``, ``GRANT_COUNT`` and ``WAIT_COUNT`` sit in ``psch_regs`` (Interface, Counters). Each takes the sum
 of its count and the cycle's increment, one bit wider than the count. A write of the counter's address in the decode
 cycle of the access loads ``access_wdata`` and drops that cycle's increment, a carry out of the sum stores all ones,
-and the core reset clears the counter ahead of both. The lanes' applied events are held for a cycle in ``event_increment_held``, so the
-event counter's adder has no lane logic in front of it.
+and the core reset clears the counter ahead of both. The lanes' applied events are held for a cycle in
+``event_increment_held``, so the event counter's adder has no lane logic in front of it.
 
 Internal interfaces
 -------------------
