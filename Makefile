@@ -9,9 +9,9 @@ FLOW_WORK    := $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/psch/$(FLOW_VARIANT)
 FLOW_STAMPS  := $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
 # Placement, the tree builder and the routers give the same result only at the same thread count. The flow runs
-# at 8 threads and the timing ECO at 6, as the signed-off run t8 did.
+# at 8 threads and the timing ECO at 12, since its first pass routes the whole block again.
 NUM_CORES    := 8
-ECO_CORES    := 6
+ECO_CORES    := 12
 RTL_FILELIST ?= $(CURDIR)/rtl/files.f
 SDC_FILE     ?= $(CURDIR)/constraints/psch_flow.sdc
 export RTL_FILELIST SDC_FILE
@@ -93,6 +93,9 @@ ECO_RESULTS  = $(FLOW_WORK)/results/asap7/psch/$(ECO_VARIANT)
 # The clock root nets' double-spacing rule comes off before the incremental route (flow/eco.tcl): with it, the
 # route of run t6's ECO kept 35 violations at those nets' pins; without it, none.
 ECO_SETTINGS = PSCH_ECO_SETUP_ITERATIONS=100 PSCH_ECO_SETUP_MARGIN=5 PSCH_ECO_HOLD_MARGIN=12 PSCH_ECO_CLEAR_NDR=1
+# The first pass takes the wires off every signal net and routes the block again along the global routes. Run
+# t20's incremental route of its 349 changed nets kept 265 violations through 64 iterations, twice.
+ECO_FIRST    = PSCH_ECO_FULL_ROUTE=1
 ORFS_ECO     = $(subst NUM_CORES=$(NUM_CORES),NUM_CORES=$(ECO_CORES),\
 	$(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS)))
 
@@ -100,7 +103,7 @@ ORFS_ECO     = $(subst NUM_CORES=$(NUM_CORES),NUM_CORES=$(ECO_CORES),\
 
 eco: route
 	$(STAGE) --stage eco --after route --result $(ECO_RESULTS)/6_final.gds \
-		--settings "$(ECO_SETTINGS) ECO_CORES=$(ECO_CORES)" --inputs flow/eco_extract.tcl flow/eco.tcl flow/hold_cells.tcl constraints/psch_shift.sdc -- \
+		--settings "$(ECO_SETTINGS) $(ECO_FIRST) ECO_CORES=$(ECO_CORES)" --inputs flow/eco_extract.tcl flow/eco.tcl flow/hold_cells.tcl constraints/psch_shift.sdc -- \
 		$(MAKE) --no-print-directory eco-steps
 
 eco-steps:
@@ -110,7 +113,7 @@ eco-steps:
 		$(FLOW_RESULTS)/psch_floorplan.mk $(ECO_RESULTS)/
 	$(ORFS_ECO) PSCH_ECO_SPEF=5_2_eco_input.spef RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
 		RUN_LOG_NAME_STEM=5_2_eco_extract run
-	$(ORFS_ECO) $(ECO_SETTINGS) PSCH_ECO_SPEF=5_2_eco_input.spef RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	$(ORFS_ECO) $(ECO_SETTINGS) $(ECO_FIRST) PSCH_ECO_SPEF=5_2_eco_input.spef RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 		RUN_LOG_NAME_STEM=5_2_eco run
 	$(ORFS_ECO) PSCH_ECO_SPEF=5_2_eco_shift_input.spef RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
 		RUN_LOG_NAME_STEM=5_2_eco_shift_extract run

@@ -192,7 +192,8 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # With PSCH_ECO_FULL_ROUTE = 1 every signal net loses its wires and the detailed router routes the whole
 # block again along the global routes: the time of a full detailed route, but none of the incremental
 # route's trouble with pins that lost their access points beside wires already there.
-if {[env_var_equals PSCH_ECO_FULL_ROUTE 1]} {
+set full_route [env_var_equals PSCH_ECO_FULL_ROUTE 1]
+if {$full_route} {
   set destroyed 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
@@ -203,6 +204,7 @@ if {[env_var_equals PSCH_ECO_FULL_ROUTE 1]} {
       odb::dbWire_destroy $wire
       incr destroyed
     }
+    dict set ::psch_route_nets [$net getName] $net
   }
   puts "psch eco: wires of all $destroyed routed signal nets taken off for a full detailed route"
 }
@@ -273,8 +275,9 @@ proc psch_eco_route {droute_args} {
 # the router flagged 33 spacing violations between those nets' existing wires and the rails at cell pins,
 # which the full route had left clean, and could not mend them. With PSCH_ECO_CLEAR_NDR = 1 the rule is
 # taken off before routing: the wires stay as routed, and new ones keep the kit's own spacing. So the same
-# ECO on run t6 (49 cells, 83 nets) routed with no violation.
-if {[env_var_equals PSCH_ECO_CLEAR_NDR 1]} {
+# ECO on run t6 (49 cells, 83 nets) routed with no violation. A full route keeps the rule, as the flow's own
+# route does.
+if {[env_var_equals PSCH_ECO_CLEAR_NDR 1] && !$full_route} {
   set cleared 0
   foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {
