@@ -55,7 +55,7 @@ is the project's sign-off. Python packages are listed in `requirements.txt`.
 | `make place` | synthesis, floorplan, power grid, scan insertion and global placement under `build/flow/` |
 | `make bench` | `signoff run signoff/psch.toml --only lock,design,bench,mutants,coverage` |
 | `make route`, `make final` | clock trees, scan order by tree leaf, global route with a bounded timing repair (`flow/grt.tcl`), detailed routing, fill and GDS; hold repair takes the kit's hold-buffer cells (`flow/hold_cells.tcl`) |
-| `make eco` | the timing ECO on the routed database (`flow/eco.tcl`): setup, hold to 12 ps and slew on the flow's own extraction, repeaters on a long `test_clk` trunk, a second pass for hold in scan shift at the fast corner, a third for hold on an extraction of the result, then fill, final and GDS in the flow variant `eco`, which is the signed-off layout |
+| `make eco` | the timing ECO on the routed database (`flow/eco.tcl`): setup, hold to 12 ps and slew on the flow's own extraction, repeaters on a long `test_clk` trunk, a detailed route of the whole block again along the global routes, a second pass for hold in scan shift at the fast corner, a third for hold on an extraction of the result, then fill, final and GDS in the flow variant `eco`, which is the signed-off layout |
 | `make signoff` | every stage from the committed files to GDS and the timing ECO (`FINAL_VARIANT=base` takes the layout without it), `signoff run` on `signoff/psch.toml` and the shift workload (`signoff/psch_shift.toml`, power and IR), then the scan flush, four-state, SLVT share, floorplan, group skew, SRAM power, hold-buffer and hold-cause scripts on the final database |
 | `make group-skew` | mean clock arrival of the four group trees at SS, at most 30 ps apart |
 | `make macro-power` | each SRAM's access rate and power in both sign-off workloads against the specification's figures; fails where `macro_mw` falls short |
@@ -77,7 +77,7 @@ configurations (`signoff/psch_counters.toml`, `signoff/psch_counters_shift.toml`
 5856bdc, through `make counters-layout`, `make signoff-counters` and `make counters-image` there.
 
 Stages rerun when the content of their inputs changes, so `build/` may be kept between checkouts. The Makefile pins
-the thread counts (8 for the flow, 6 for the timing ECO), since placement, the tree builder and the routers repeat
+the thread counts (8 for the flow, 12 for the timing ECO), since placement, the tree builder and the routers repeat
 their results only at the same count.
 
 ## Status
