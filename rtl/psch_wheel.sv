@@ -166,6 +166,7 @@ module psch_wheel
   logic request_starving;
   logic request_head_wait;
   logic [2:0] request_quiet_count;
+  logic pop_ready;                       // registered pop decision (POP)
 
   always_comb begin
     request_flow_held = 1'b0;
@@ -239,7 +240,6 @@ module psch_wheel
   // catch up, so that the stall does not delay every later reinsertion. A register access that has waited 8
   // cycles for a rate bank takes that bank's next read slot, so a pop whose head flow lies in that bank waits for
   // the read slot after it.
-  logic pop_ready;
   logic pop_go;
   logic pop_ready_next;
   logic [HOLD_BITS:0] pops_owed;
