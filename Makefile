@@ -77,11 +77,12 @@ final: route
 
 # TIMING ECO ON THE ROUTED DATABASE
 # flow/eco.tcl repairs the routed run's last setup, hold and slew misses on the flow's own extraction of the
-# routed wires, adds repeaters to a long test_clk trunk, and routes the nets it touched. Its second pass mends hold
+# routed wires, adds repeaters to a long test_clk trunk, and routes the block again. Its second pass mends hold
 # in scan shift with the fast corner alone and the shift SDC, because with both corners loaded the shift clocks
 # take the slow corner's latency at the fast one (run t8). A third pass mends hold again on an extraction of the
 # result: the first pass times the nets that it routes again on estimates, and on run t10 an SRAM data input that
-# its timer left at 12 ps or more read 9.1 ps at sign-off. Each pass reads an extraction made in a session of its
+# its timer left at 12 ps or more read 9.1 ps at sign-off. The later passes route only the nets that they touch.
+# Each pass reads an extraction made in a session of its
 # own (flow/eco_extract.tcl). The flow's fill, final and GDS steps then run on the result, in a variant of its
 # own. It starts from the routed database, so it runs beside the base variant's final step.
 ECO_VARIANT  = eco

@@ -56,9 +56,17 @@ run took them as fixed: it began with 265 violations, reached 265 at its third i
 iteration 64 (133 shorts, 95 end-of-line keep-outs, 15 spacing). The script checked only for unrouted nets, so it
 wrote the database and went on to the shift pass, where the run was stopped.
 
-Commit a621db1 mends both faults. After a stopped router run, every net of the pass loses its wires again, the
-stopping pin's net with them, and a router run that ends with any violation stops the flow. The check was tried on
-a stand-in router output that ends with 265 violations, where it stops with "detailed routing ended with 265
-violations", and on one that ends with 0, where it passes. The ECO stage then ran again from the routed database.
+Commit a621db1 made the script take the wires off every net of the pass again after a stopped router run, the
+stopping pin's net with them, and stop the flow on a router run that ends with any violation. The check was tried
+on a stand-in router output that ends with 265 violations, where it stops with "detailed routing ended with 265
+violations", and on one that ends with 0, where it passes. The ECO stage then ran again. It stopped at the same pin,
+took the wires off 350 nets, and the second router run again kept 265 violations from its third iteration on, so
+the new check stopped the flow. The stopped run's wires were therefore not the cause, and the incremental route of
+these 349 nets beside the wires already there does not converge. We did not find out why.
+
+Commit 0df5903 makes the first pass take the wires off every signal net and route the block again along the global
+routes (``PSCH_ECO_FULL_ROUTE=1``, which the script already had), with the clock roots' double-spacing rule kept, as
+the flow's own route has it. The ECO runs at 12 threads to shorten that route. The shift and hold passes still route
+only their own nets.
 
 @@SIGNOFF
