@@ -70,11 +70,6 @@ from = ["u_regs.core_ack*"]
 reason = "core acknowledge level, synchronised into the front end by u_reg_front.u_ack_sync"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.core_running*"]
-reason = "core running level, synchronised into the front end by u_reg_front.u_running_sync"
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_regs.core_rdata*"]
 reason = "read data held by the core while its acknowledge is high"
