@@ -211,3 +211,14 @@ from the flow's own report (ideal clocks before the tree), or from ``signoff run
      - 0 (router); 0 in the deck's windows
      - 11,475; 167 cells added
      - ``t19_release.rst``
+   * - t20
+     - b624032 (ECO at 0df5903, sign-off at 82829f3)
+     - release 1.3: the flow and the timing ECO from a clean checkout, the ECO's first pass routing the whole block;
+       sign-off with ``--record`` and ``--release`` from the project's checkout on its build folder; hand-off views
+     - +16.8 at sign-off
+     - 0
+     - +12.0 ps worst at sign-off, in every mode; 1,004 hold buffers
+     - 0 on every layer
+     - 0 (router); 0 in the deck's 49 windows
+     - 11,347
+     - ``t20_release.rst``
