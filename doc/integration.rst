@@ -21,6 +21,9 @@ mended. It is laid out anew from its RTL by the project's flow. What changes for
 - Requests accepted before a ``SLOT_SHIFT`` or ``NOW`` write is pending are granted at the old width, and the change
   waits for the request queue to drain. Rate events and requests of a flow that the wheel pops at every reinsertion
   are applied, and a request costs one pop for each list operation (Interface, Timer wheel).
+- The ready ports' gate takes the core reset and ``bist_active`` from flops, so each ready output has a second,
+  shorter path. Their early clock-to-output is about 220 ps shorter than the late one at SS and 120 ps at FF, where
+  other outputs differ by 6 to 29 ps, and their hold at the 0 ps minimum budget is +59 ps at FF (run t20).
 - Placement, clock trees and wires are new, and with them the scan chain order, the timing views and the SPEF. A
   tester program must take release 1.3's ``scan_chains.txt``. The pins, outline and supply straps follow the same
   pin plan and floorplan, which ``make handoff-check`` holds the LEF to.
@@ -28,9 +31,9 @@ mended. It is laid out anew from its RTL by the project's flow. What changes for
 Hand-off views
 --------------
 
-``make handoff`` builds the views below into ``build/handoff/`` from the final database (the flow variant
-``eco``, after the timing ECO) and from its sign-off run's own extraction, and ``make handoff-check`` reads them back. ``MANIFEST`` lists each file
-with its SHA-256 and the commit.
+``make handoff`` builds the views below into ``build/handoff/`` from the final database (the flow variant ``eco``,
+after the timing ECO) and from its sign-off run's own extraction, and ``make handoff-check`` reads them back.
+``MANIFEST`` lists each file with its SHA-256 and the commit.
 
 .. list-table::
    :header-rows: 1
@@ -71,14 +74,15 @@ The views leave out the following:
 - The SRAMs have only a typical timing view, which every corner takes with a 10% derate each way. Paths through an
   SRAM are estimates at SS and FF, and so is the SRAM power.
 - ``write_timing_model`` takes each clock-to-output arc from the late analysis alone. The early view holds the early
-  clock-to-output, which is 15 to 30 ps shorter at SS and 7 to 16 ps at FF (run t15). Read it with ``read_liberty -min``
-  beside the late view, otherwise hold at a neighbour reads too well.
+  clock-to-output, which is 13 to 29 ps shorter at SS and 6 to 16 ps at FF (run t20), and for ``cn_ready``,
+  ``rtt_ready`` and ``txr_ready`` about 220 ps at SS and 120 ps at FF (see Release 1.3). Read it with ``read_liberty
+  -min`` beside the late view, otherwise hold at a neighbour reads too well.
 - The models are written without ``set_driving_cell``, because ``write_timing_model`` would count the driving cell
   into every arc, the clock's too.
 
 ``make handoff-check`` times chosen ports of every interface from the models and from the netlist with its SPEF, at
-SS and FF under ``psch_func.sdc``, and fails where the two differ by more than 5 ps. On release 1.2's views (run
-t19) the largest difference was 2.8 ps at SS and 2.2 ps at FF, as on release 1.1's (``runs/t19_release.rst``).
+SS and FF under ``psch_func.sdc``, and fails where the two differ by more than 5 ps. On release 1.3's views (run
+t20) the largest difference was 2.9 ps at SS and 2.4 ps at FF, both on ``grant_data[0]`` (``runs/t20_release.rst``).
 
 Placement and pins
 ------------------
@@ -138,7 +142,7 @@ held while the block is idle.
 Margins for the top
 -------------------
 
-Run t15 signs off setup and hold in every mode at SS, TT and FF with the sign-off extraction and 5% OCV. The port
+Run t20 signs off setup and hold in every mode at SS, TT and FF with the sign-off extraction and 5% OCV. The port
 rows give the worst of the ports that ``make handoff-check`` samples, a few on each interface, timed at their
 budgets from the netlist with its SPEF.
 
@@ -149,34 +153,35 @@ budgets from the netlist with its SPEF.
      - setup at SS
      - hold at FF
    * - inside the block, ``func``, ``capture`` and ``bist``
-     - +19.0 ps
-     - +11.2 ps
+     - +16.8 ps
+     - +12.0 ps
    * - inside the block, ``shift``
-     - +653 ps
-     - +12.1 ps
+     - +588 ps
+     - +12.0 ps
    * - event inputs (``cn_*``, ``rtt_*``, ``txr_*``, ``grant_ready``), 500 ps budget
-     - +146 ps
-     - +35 ps
+     - +247 ps
+     - +37 ps
    * - payload inputs, 625 ps budget
-     - +345 ps
-     - +50 ps
+     - +348 ps
+     - +41 ps
    * - register port inputs, 2 ns budget
-     - +2,788 ps
-     - +22 ps
+     - +2,782 ps
+     - +26 ps
    * - outputs on ``clk`` (ready, grant and BIST ports), 500 ps budget
-     - +530 ps
+     - +330 ps
      - +56 ps
    * - payload outputs, 625 ps budget
-     - +454 ps
-     - +53 ps
+     - +461 ps
+     - +50 ps
    * - register port outputs, 2 ns budget
-     - +2,830 ps
-     - +51 ps
+     - +2,809 ps
+     - +55 ps
 
 Timed flat inside a top on this kit, hold inside a block reads 4 to 6 ps worse than the block alone, so the top can
-expect about 5 ps of hold margin inside the block. The worst setup path runs from lane 3's computed word to the
-wheel's gap calculation (``u_wheel.u_gap``), and the worst hold path from ``reg_wdata[27]`` into the register
-port's input register.
+expect about 6 ps of hold margin inside the block. The worst setup path runs from ``AI_STEP`` (``u_regs.ai_step``)
+through lane 2's rate update to its write word, and the worst hold path from the register port's write-data input
+register into the scan input of the next register. The ready outputs' worst setup, ``txr_ready``, starts at
+``u_mbist.bist_active`` and passes the gate that drops the ready ports in reset.
 
 Resets
 ------

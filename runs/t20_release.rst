@@ -8,8 +8,8 @@ their logic was reset, and a register access raised during ``rst_n`` or held acr
 changed in the wheel, the lanes, the intake and the register file, so the block was laid out again from its RTL by
 the project's flow rather than by an ECO on release 1.2's database.
 
-Run t20 is ``make eco`` and then ``make signoff`` in a clean checkout with an empty build folder, at the pinned 8
-threads for the flow and 6 for the timing ECO. The checkout was cloned at commit b624032, whose ``rtl/`` is release
+Run t20 is ``make eco`` in a clean checkout with an empty build folder, at the pinned 8 threads for the flow and,
+from commit 0df5903, 12 for the timing ECO, followed by the sign-off runs and scripts on its build folder. The checkout was cloned at commit b624032, whose ``rtl/`` is release
 1.3's, and later moved to the commits named below, whose flow inputs up to the routed database are the same, so
 those stages stayed up to date.
 

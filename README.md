@@ -8,14 +8,16 @@ west to east through two flop stages.
 
 ![Routed layout of release 1.3 (run t20)](runs/t20_routed.png)
 
-Release 1.3 is commit @@COMMIT. It has release 1.2's function, with the writable and saturating counters, and mends
+Release 1.3 is commit 6797aa0. It has release 1.2's function, with the writable and saturating counters, and mends
 five faults that simulation at the ports found in release 1.2: rate events and requests of a flow that the wheel
 pops at every reinsertion waited for ever, requests queued when a slot change became pending were held past it, a
 request on a backlogged wheel cost two or four pops instead of one for each list operation, the event and request
 ports were ready at the edge at which their logic was reset, and a register access raised during `rst_n` or held
 across it was never answered. The five cases are tests in the bench (`test=wheel_rules`, `test=reset_rules`). The
-block is laid out anew from this RTL by the project's flow: `make signoff` from a clean checkout with an empty build
-folder (run t20, `runs/t20_release.rst`) @@VERDICT
+block is laid out anew from this RTL by the project's flow: `make eco` in a clean checkout with an empty build
+folder (run t20, `runs/t20_release.rst`), with the timing ECO's first pass routing the whole block again. It is
+signed off: `signoff run signoff/psch.toml --release` on that build, from the project's checkout where the locked
+limits are found, ends with SIGNOFF PASS, 29 checks passed with the lock and the record.
 
 Earlier releases: release 1.2 is commit 7c31484, release 1.1 with the counters as an ECO on its routed database,
 which was not signed off (`runs/t19_release.rst`); release 1.1 is commit e7a0785 (`runs/t15_release.rst`) and
@@ -23,7 +25,28 @@ release 1.0 commit 1ee185a (`runs/t12_release.rst`). The figures below come from
 
 | target | required | measured | run |
 |---|---|---|---|
-@@TABLE
+| sign-off | SIGNOFF PASS from a clean checkout, with the lock and the record | SIGNOFF PASS with `--release`: 29 passed, the lock and the record included; not applicable: frozen, antenna, rebuilt, levels, faults | `runs/t20_release.rst` |
+| five faults at the ports | each case fails on release 1.2 and passes on release 1.3 | `test=wheel_rules` (re-popped flow, drain before a slot change, request cost) and `test=reset_rules` (ready at reset, access across `rst_n`) pass on RTL and both netlists, and fail on release 1.2's RTL | `runs/t20_release.rst` |
+| core clock | 800 MHz at SS, 0.63 V, 100 C | setup +16.8 ps at SS in `func`, `capture` and `bist` (`AI_STEP` into lane 2's write word); +347 ps at TT, +420 ps at FF | `runs/t20_release.rst` |
+| hold, all modes | met at SS, TT and FF; aim +10 ps for the NIC's top | +12.0 ps worst, at FF in every mode | `runs/t20_release.rst` |
+| hold buffers | at most 2,300 in the final database | 1,004 (payload 676, ports 120, scan shift 82, functional 126), and 667 port buffers as delay cells | `runs/t20_release.rst` |
+| size | about 50,000 placed instances | 48,325 placed (43,650 after synthesis), `LANES` = 4 | `runs/t20_release.rst` |
+| floorplan | 2:1 at 50% starting utilization; die at most 23,328 um2 | 216 x 108 um (23,328 um2), 52.3% routed | `runs/t20_release.rst` |
+| events per lane | at least 0.49 a cycle | 0.50 (2.0 a cycle over four lanes) | bench `test=workload`, run t20 |
+| grants | at least 0.49 a cycle | 0.4951 | bench `test=workload`, run t20 |
+| pop to reinsertion | at most 12 cycles without bank contention | the RTL assertion held in every bench run on the RTL | run t20 |
+| scan | 16 chains within 5%, flushed bit for bit | 347 to 348 flops, 0.3%; `make scan-sim` passes on the final database with eight patterns; one flop of 5,560 was compared under none of them, since its capture depends on SRAM outputs in every pattern | `runs/t20_release.rst` |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | `runs/t20_release.rst` |
+| coverage | 90% of lines and branches | 99.32% and 99.38% | `runs/t20_release.rst` |
+| SLVT share | at most 32% of cells | 8.0% of 48,311 cells on the final database (`make vt-share`) | `runs/t20_release.rst` |
+| group trees | under 30 ps apart at SS | 22.5 ps on the final database, sign-off's parasitics (`make group-skew`) | `runs/t20_release.rst` |
+| clock slew | at most 60 ps at TT | 23.9 ps | `runs/t20_release.rst` |
+| port registers | within 62.5 ps of their clock's mean | 28.7 ps worst (`clk` at SS) | `runs/t20_release.rst` |
+| routing | no overflow before detailed routing | 0 on every layer at global route; 0 router violations, 0 opens and 0 shorts in the final database; 0 DRC in the deck's 49 windows | `runs/t20_release.rst` |
+| power, functional workload | reported, SRAMs at no less than the specification's figures | 34.81 mW (33.55 mW in release 1.1); `make macro-power` passes with 0.14 mW added to each 256x64 macro | `runs/t20_release.rst` |
+| power, shift workload | reported | 6.41 mW over 10 us of shift (`signoff/psch_shift.toml`) | `runs/t20_release.rst` |
+| static IR drop | within 3% per rail at 1.25 times power (2.4% at power) | 1.75% functional, 0.23% shift | `runs/t20_release.rst` |
+| hand-off views | read back as the integrator reads them | Liberty within 2.9 ps of the netlist with its SPEF at SS and 2.4 ps at FF; LEF pins, obstructions and straps as planned (`make handoff-check`) | `runs/t20_release.rst` |
 
 ## Layout of the repository
 
@@ -82,8 +105,10 @@ their results only at the same count.
 
 ## Status
 
-Release 1.3, commit @@COMMIT, laid out from its RTL and signed off by run t20 from a clean checkout
-(`runs/t20_release.rst`). @@STATUSVERDICT RTL freeze for release 1.3: commit b624032, the last that changed `rtl/`.
+Release 1.3, commit 6797aa0, laid out from its RTL by run t20 from a clean checkout and signed off at the release
+bars (`runs/t20_release.rst`). RTL freeze for release 1.3: commit eaad5f4, the last that changed `rtl/`, which moved
+one declaration after run t20 had synthesized commit b624032's RTL. The synthesized database is the same byte for
+byte, so the layout stands, but `make signoff` was not run again at the release commit.
 No release changed a constraint, budget or limit.
 
 Closed: the RTL with its testbench, mutants, coverage and four-state reset simulation; the constraints of all four
@@ -95,7 +120,8 @@ both workloads with the SRAMs at no less than the specification's figures; the s
 on the final database; the hand-off views, read back against the netlist and the floorplan. The hold buffers were
 closed at their causes in release 1.1 (`runs/t13_hold_causes.rst`).
 
-Open: @@OPEN Weaknesses, listed rather than hidden:
+Open: nothing for release 1.3. `signoff/pending` holds one row, release 1.2's goal on rerouted nets in the counters
+ECO's configurations, which run at commit 5856bdc. Weaknesses, listed rather than hidden:
 
 - A request for the flow at the head of the current slot holds the pops until it has read that flow's word. The
   interface states this without a figure, and its worst case was not measured. The time from an event's transfer to its application is stated as what it waits for, with a
@@ -108,10 +134,11 @@ Open: @@OPEN Weaknesses, listed rather than hidden:
   is timing within the stated request cost) and the BIST `element` case match (equivalent at the ports). The
   `--seed 2` draw leaves three that have no effect at the ports and one that moves a slot change by one cycle, which
   the interface does not fix (`doc/verification.rst`, Mutants).
-- The payload inputs carry @@PAYLOADHB hold buffers, one an input beside its HB4xp67 port buffer. Their need is the
-  0 ps minimum outside delay against a register clocked from a tree with no common path to the port: 16.5 ps of the
-  clock skew are the 5% derates, which no placement of the register removes. Moving the payload registers' clock
-  earlier would spend port-skew budget that the NIC's top sees, and was not done.
+- The payload inputs carry 676 hold buffers in 544 chains, one chain an input beside its port buffer, which is a
+  delay cell. Their need is the 0 ps minimum outside delay against a register clocked from a tree with no common
+  path to the port: 16.5 ps of the clock skew are the 5% derates, which no placement of the register removes
+  (`runs/t13_hold_causes.rst`). Moving the payload registers' clock earlier would spend port-skew budget that the
+  NIC's top sees, and was not done.
 - A tester program written for an earlier release's `scan_chains.txt` does not fit release 1.3: the layout is new,
   and the chains hold their flops in another order and four of them another length.
 - The flow's hold repairs at the clock tree and global route read scan shift with both corners loaded, where the
