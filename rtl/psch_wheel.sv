@@ -158,12 +158,12 @@ module psch_wheel
   logic [SLOT_BITS-1:0] request_paced;
   logic [BUCKET_BITS-1:0] request_target;
   logic request_counted;
-  logic [1:0] request_skips;
-  logic request_hole_due;                // a pop was skipped for the request and its gap has not come yet
+  logic request_steal_due;               // a pop was skipped for the request and its hole has not come yet
   logic request_waiting;
   logic request_flow_held;
   logic request_flow_blocked;
-  logic request_starving;
+  logic request_skip;
+  logic request_steal;
   logic request_head_wait;
   logic [2:0] request_quiet_count;
   logic pop_ready;                       // registered pop decision (POP)
@@ -183,11 +183,6 @@ module psch_wheel
   assign request_waiting = request_state == REQUEST_READY || request_state == REQUEST_INSERT_READY;
   assign request_flow_blocked = request_flow_held
     || (pop_ready && current_occupied && current_head == request_held_flow);
-  assign request_starving = request_skips == 2'd2
-    && !request_hole_due
-    && stage_kind[1] != KIND_REQUEST_READ
-    && stage_kind[1] != KIND_REQUEST_INSERT
-    && (request_state == REQUEST_INSERT_READY || (request_state == REQUEST_READY && !request_flow_held));
 
   // GRANT STATE
   logic [2:0] grants_outstanding;        // popped and not yet transferred
@@ -260,7 +255,7 @@ module psch_wheel
     && hold_count < (HOLD_BITS + 1)'(HOLD_ENTRIES)
     && grants_outstanding < 3'(GRANT_DEPTH)
     && pops_owed == '0
-    && !request_starving
+    && !request_skip
     && !request_head_wait
     && !window_urgent;
 
@@ -308,6 +303,8 @@ module psch_wheel
   logic [HOLD_BITS-1:0] pop2_index;
   logic [BYTE_BITS-1:0] pop2_pending;
   logic pop3_valid;
+  logic pop4_valid;
+  logic pop5_valid;                      // the pop's gap is ready in the next cycle
   logic [FLOW_BITS-1:0] pop3_flow;
   logic [HOLD_BITS-1:0] pop3_index;
   logic [BYTE_BITS-1:0] pop3_pending;
@@ -317,10 +314,14 @@ module psch_wheel
       pop1_valid <= 1'b0;
       pop2_valid <= 1'b0;
       pop3_valid <= 1'b0;
+      pop4_valid <= 1'b0;
+      pop5_valid <= 1'b0;
     end else begin
       pop1_valid <= pop_go;
       pop2_valid <= pop1_valid;
       pop3_valid <= pop2_valid;
+      pop4_valid <= pop3_valid;
+      pop5_valid <= pop4_valid;
     end
   end
 
@@ -392,11 +393,11 @@ module psch_wheel
   end
 
   // OPERATION CHOICE
-  // Reinsertions come first, so a popped flow is never delayed by a request or an advance. A request that has
-  // seen two reinsertions go ahead skips one pop and takes the gap that the missing reinsertion leaves about six
-  // cycles later. Until that gap has passed it skips no other pop, so each list operation of a request costs one
-  // pop. The insertion that follows the read of an idle flow skips its pop at once. An advance that lost a slot
-  // to a request goes before the next one.
+  // Reinsertions come first, but a list operation of a request that meets a reinsertion in the next read slot
+  // skips one pop and takes the slot of the first reinsertion that is on time. That reinsertion and the ones behind
+  // it start one read slot late, until the hole that the skipped pop leaves six cycles later. A late reinsertion is
+  // never displaced again, so a reinsertion starts at most 8 cycles after its pop without bank contention, and each
+  // list operation of a request costs one pop. An advance that lost a slot to a request goes before the next one.
   logic [HOLD_BITS-1:0] issue_index;
   logic reinsert_ready;
   logic [GAP_BITS-1:0] issue_gap;
@@ -426,6 +427,18 @@ module psch_wheel
   assign issue_gap = hold_gap_ready[issue_index] ? hold_gap[issue_index] : gap;
   assign reinsert_ready = hold_waiting[issue_index]
     && (hold_gap_ready[issue_index] || (gap_valid && gap_pointer == issue_index));
+
+  // REQUEST SLOT
+  // Decided in the write slot before. A reinsertion whose gap comes in this cycle is on time.
+  logic reinsert_expected;
+
+  assign reinsert_expected = pop5_valid || (hold_waiting[issue_pointer] && hold_gap_ready[issue_pointer]);
+  assign request_skip = !slot_phase
+    && !request_steal_due
+    && reinsert_expected
+    && stage_kind[1] != KIND_REQUEST_READ
+    && stage_kind[1] != KIND_REQUEST_INSERT
+    && (request_state == REQUEST_INSERT_READY || (request_state == REQUEST_READY && !request_flow_held));
 
   // WRITE BUFFER ROOM
   // A new operation starts only if every write still to come fits in its bank's buffer. The count is taken from
@@ -537,7 +550,14 @@ module psch_wheel
   logic select_reinsert;
   logic select_advance;
 
-  assign select_reinsert = reinsert_ready;
+  assign request_steal = request_steal_due
+    && reinsert_ready
+    && !hold_gap_ready[issue_index]
+    && ((request_state == REQUEST_READY
+          && !request_flow_blocked
+          && !(pending_tail_late && stage_tail[2][1:0] == request_held_flow[1:0]))
+        || request_state == REQUEST_INSERT_READY);
+  assign select_reinsert = reinsert_ready && !request_steal;
   assign select_advance = !reinsert_ready && advance_allowed && (advance_deferred || !request_waiting);
 
   // An idle write carries its gap here and adds now in the next cycle, which an advance cannot change between.
@@ -592,7 +612,7 @@ module psch_wheel
       advance_deferred <= 1'b0;
     end else if (start_advance) begin
       advance_deferred <= 1'b0;
-    end else if (start_slot && !select_reinsert && advance_allowed && request_waiting) begin
+    end else if (start_slot && !reinsert_ready && advance_allowed && request_waiting) begin
       advance_deferred <= 1'b1;
     end
   end
@@ -909,35 +929,26 @@ module psch_wheel
   always_ff @(posedge clk) begin
     if (clear) begin
       request_state <= REQUEST_EMPTY;
-      request_skips <= '0;
       request_counted <= 1'b0;
       request_waited <= 1'b0;
     end else begin
       request_waited <= 1'b0;
-      if (!slot_phase && request_starving) begin
-        request_skips <= '0;
-      end else if (stage_reinsertion && request_waiting && !request_hole_due && request_skips != 2'd2) begin
-        request_skips <= request_skips + 2'd1;
-      end
       case (request_state)
         REQUEST_EMPTY: begin
           if (request_valid && request_ready) begin
             request_state <= REQUEST_READY;
-            request_skips <= '0;
             request_counted <= 1'b0;
           end
         end
         REQUEST_READY: begin
           if (stage_kind[1] == KIND_REQUEST_READ) begin
             request_state <= REQUEST_READING;
-            request_skips <= '0;
           end
         end
         REQUEST_READING: begin
           if (stage_kind[4] == KIND_REQUEST_READ) begin
             if (stage4_idle) begin
               request_state <= REQUEST_INSERT_READY;
-              request_skips <= 2'd2;
             end else if (request_flow_held) begin
               request_state <= REQUEST_READY;
             end else if (!stage4_fits) begin
@@ -957,7 +968,6 @@ module psch_wheel
         REQUEST_INSERT_READY: begin
           if (stage_kind[1] == KIND_REQUEST_INSERT) begin
             request_state <= REQUEST_INSERTING;
-            request_skips <= '0;
           end
         end
         REQUEST_INSERTING: begin
@@ -972,13 +982,14 @@ module psch_wheel
     end
   end
 
+  // A read slot that was free or taken from a reinsertion ends the skip.
   always_ff @(posedge clk) begin
     if (clear) begin
-      request_hole_due <= 1'b0;
-    end else if (!slot_phase && request_starving) begin
-      request_hole_due <= 1'b1;
-    end else if (start_slot && !reinsert_ready) begin
-      request_hole_due <= 1'b0;
+      request_steal_due <= 1'b0;
+    end else if (request_skip) begin
+      request_steal_due <= 1'b1;
+    end else if (start_slot && (!reinsert_ready || request_steal)) begin
+      request_steal_due <= 1'b0;
     end
   end
 
@@ -1011,15 +1022,47 @@ module psch_wheel
 
   // INVARIANTS
   // A reinsertion that starts on time writes its flow word 10 cycles after the pop and its tail word 11 cycles
-  // after. It can start late only behind a stall for buffer room or behind another late reinsertion, so a late
-  // start must follow a read slot that stalled or started one.
+  // after. It can start late only behind a stall for buffer room, a request that took its slot or another late
+  // reinsertion, so a late start must follow a read slot in which one was ready. Without a stall it starts at
+  // most 8 cycles after the pop.
   logic previous_slot_reinsertion;
+  logic [3:0] hold_age [HOLD_ENTRIES];
+  logic [HOLD_ENTRIES-1:0] hold_contended;
+  logic [3:0] stall_window;
 
-  assign reinsert_stalled = start_slot && reinsert_ready && !reinsert_room;
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      stall_window <= '0;
+    end else if (reinsert_stalled) begin
+      stall_window <= 4'd15;
+    end else if (stall_window != '0) begin
+      stall_window <= stall_window - 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < HOLD_ENTRIES; i++) begin
+      if (clear) begin
+        hold_contended[i] <= 1'b0;
+      end else if (pop_go && allocate_pointer == HOLD_BITS'(i)) begin
+        hold_age[i] <= 4'd1;
+        hold_contended[i] <= reinsert_stalled || stall_window != '0;
+      end else begin
+        if (hold_age[i] != 4'd15) begin
+          hold_age[i] <= hold_age[i] + 4'd1;
+        end
+        if (reinsert_stalled) begin
+          hold_contended[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign reinsert_stalled = start_slot && select_reinsert && !reinsert_room;
 
   always_ff @(posedge clk) begin
     if (slot_phase) begin
-      previous_slot_reinsertion <= start_reinsert || start_idle || reinsert_stalled;
+      previous_slot_reinsertion <= start_slot && reinsert_ready;
     end
   end
 
@@ -1030,6 +1073,8 @@ module psch_wheel
       assert (!start_reinsert || start_target != now[BUCKET_BITS-1:0]);
       assert (!start_request_insert || start_target != now[BUCKET_BITS-1:0]);
       assert (!(start_reinsert || start_idle) || !hold_gap_ready[issue_index] || previous_slot_reinsertion);
+      assert (!(start_reinsert || start_idle) || hold_age[issue_index] <= 4'd8 || hold_contended[issue_index]);
+      assert (!(start_slot && request_steal) || start_request_read || start_request_insert || !request_room);
       assert (!pop2_valid || rate_valid != '0);
       assert (!bytes_valid || pop3_valid);
       assert (!current_occupied || current_count != '0);
