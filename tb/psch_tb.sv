@@ -3226,6 +3226,102 @@ module psch_tb;
     drain(100000);
   endtask
 
+  // REQUEST RATE ON A BACKLOGGED WHEEL
+  // Flows 1 to 500 with sixty 999-byte grants each, every one a gap of one 16-cycle slot, keep the wheel backlogged
+  // through every window. The request port is offered a word in every cycle, so the request queue stays full and
+  // the port takes requests as fast as the wheel starts them.
+  localparam longint RATE_WINDOW = 3000;
+  localparam longint RATE_FILL = 100;
+  localparam real RATE_LIMIT = 18.0;
+
+  // A window holds two or three of the pauses of about 20 cycles between slots, so two windows without any lost
+  // pop can differ by about 10 grants.
+  localparam int RATE_TOLERANCE = 12;
+
+  // Kind 0 offers nothing, 1 a byte for a random queued flow, 2 ten bytes for the next idle flow. Counts over the
+  // window that follows the fill.
+  task automatic request_window(input int kind, inout int unsigned idle_flow, output int taken, output int grants,
+                                output int backlog_grants);
+    longint fill;
+    fill = kind == 0 ? 0 : RATE_FILL;
+    taken = 0;
+    grants = 0;
+    backlog_grants = 0;
+    for (longint i = 0; i < fill + RATE_WINDOW; i++) begin
+      @(negedge clk);
+      if (i >= fill) begin
+        if (txr_valid && txr_ready) taken++;
+        if (grant_valid && grant_ready) grants++;
+        if (grant_valid && grant_ready && grant_data[9:0] <= 500) backlog_grants++;
+      end
+      while (kind == 1 && txr_script.size() < 2) txr_script.push_back({22'd1, 10'(rand_range(1, 500))});
+      while (kind == 2 && txr_script.size() < 2) begin
+        if (idle_flow >= FLOWS) fail($sformatf("idle flows 600 to %0d all requested within one window", FLOWS - 1));
+        txr_script.push_back({22'd10, 10'(idle_flow)});
+        idle_flow++;
+      end
+    end
+    txr_script.delete();
+    while (txr_busy) @(posedge clk);
+  endtask
+
+  task automatic run_request_rate();
+    int unsigned idle_flow;
+    int taken[3];
+    int grants[3];
+    int backlog_grants[3];
+    int lost;
+    real per_request;
+    reset_both(8, 4);
+    payload_on = 1'b1;
+    grant_mode = 2;
+    wait_ready();
+    reg_write_value(REG_QUANTUM, 999);
+    for (int flow = 1; flow <= 500; flow++) txr_script.push_back({22'd59940, flow[9:0]});
+    wait (txr_script.size() == 0);
+    while (txr_busy) @(posedge clk);
+    wait_cycles(2000);
+
+    // Backlog alone
+    idle_flow = 600;
+    request_window(0, idle_flow, taken[0], grants[0], backlog_grants[0]);
+    $display("request_rate: no requests, %0d grants in %0d cycles, %0.4f a cycle", grants[0], RATE_WINDOW,
+             real'(grants[0]) / real'(RATE_WINDOW));
+
+    // Queued flows, one list operation each
+    request_window(1, idle_flow, taken[1], grants[1], backlog_grants[1]);
+    per_request = taken[1] > 0 ? real'(RATE_WINDOW) / real'(taken[1]) : real'(RATE_WINDOW);
+    lost = grants[0] - grants[1];
+    $display("request_rate: queued flows, %0d requests in %0d cycles, %0.2f cycles a request, %0d grants, %0d lost",
+             taken[1], RATE_WINDOW, per_request, grants[1], lost);
+    if (per_request > RATE_LIMIT)
+      fail($sformatf("requests for queued flows on a backlogged wheel taken once every %0.2f cycles, above %0.1f: %0d requests in %0d cycles with one offered in every cycle",
+                     per_request, RATE_LIMIT, taken[1], RATE_WINDOW));
+    if (lost > taken[1] + RATE_TOLERANCE)
+      fail($sformatf("%0d requests for queued flows cost %0d grants in %0d cycles (%0d against %0d without requests), above one pop a request plus %0d",
+                     taken[1], lost, RATE_WINDOW, grants[1], grants[0], RATE_TOLERANCE));
+
+    // Idle flows, a second list operation for the insertion. Each new flow is granted once in the next slot, and
+    // that grant is a pop like any other, so the lost grants count every flow.
+    wait_cycles(400);
+    request_window(2, idle_flow, taken[2], grants[2], backlog_grants[2]);
+    per_request = taken[2] > 0 ? real'(RATE_WINDOW) / real'(taken[2]) : real'(RATE_WINDOW);
+    lost = grants[0] - grants[2];
+    $display("request_rate: idle flows, %0d requests in %0d cycles, %0.2f cycles a request, %0d grants (%0d of flows 1 to 500), %0d lost",
+             taken[2], RATE_WINDOW, per_request, grants[2], backlog_grants[2], lost);
+    if (per_request > RATE_LIMIT)
+      fail($sformatf("requests for idle flows on a backlogged wheel taken once every %0.2f cycles, above %0.1f: %0d requests in %0d cycles with one offered in every cycle",
+                     per_request, RATE_LIMIT, taken[2], RATE_WINDOW));
+    if (lost > 2 * taken[2] + RATE_TOLERANCE)
+      fail($sformatf("%0d requests for idle flows cost %0d grants in %0d cycles (%0d against %0d without requests), above two pops a request plus %0d",
+                     taken[2], lost, RATE_WINDOW, grants[2], grants[0], RATE_TOLERANCE));
+
+    // A larger QUANTUM for the drain lets each flow take what is left in one grant instead of some 50 more slots
+    // of 1,000 cycles.
+    reg_write_value(REG_QUANTUM, 60000);
+    drain(100000);
+  endtask
+
   // PORT READY AT RESET
   // Edge 0 is the clk rise before the reset input changes. Ports are registered, so the level seen at a falling
   // edge is the one that the next rising edge samples.
@@ -3569,11 +3665,13 @@ module psch_tb;
         slot_drain_case(1'b1);
       end
       "request_cost": run_request_cost();
+      "request_rate": run_request_rate();
       "wheel_rules": begin
         run_hold_pop();
         slot_drain_case(1'b0);
         slot_drain_case(1'b1);
         run_request_cost();
+        run_request_rate();
       end
       "port_reset": run_port_reset();
       "register_hold": run_register_hold();
