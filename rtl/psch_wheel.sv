@@ -393,11 +393,11 @@ module psch_wheel
   end
 
   // OPERATION CHOICE
-  // Reinsertions come first, but a list operation of a request that meets a reinsertion in the next read slot
-  // skips one pop and takes the slot of the first reinsertion that is on time. That reinsertion and the ones behind
-  // it start one read slot late, until the hole that the skipped pop leaves six cycles later. A late reinsertion is
-  // never displaced again, so a reinsertion starts at most 8 cycles after its pop without bank contention, and each
-  // list operation of a request costs one pop. An advance that lost a slot to a request goes before the next one.
+  // Reinsertions come first, but a list operation of a request that meets an on-time reinsertion in the next read
+  // slot skips one pop and takes that reinsertion's slot. That reinsertion and the ones behind it start one read
+  // slot late, until the hole that the skipped pop leaves six cycles later. A late reinsertion is never displaced
+  // again, so a reinsertion starts at most 8 cycles after its pop without bank contention, and each list operation
+  // of a request costs one pop. An advance that lost a slot to a request goes before the next one.
   logic [HOLD_BITS-1:0] issue_index;
   logic reinsert_ready;
   logic [GAP_BITS-1:0] issue_gap;
@@ -429,13 +429,18 @@ module psch_wheel
     && (hold_gap_ready[issue_index] || (gap_valid && gap_pointer == issue_index));
 
   // REQUEST SLOT
-  // Decided in the write slot before. A reinsertion whose gap comes in this cycle is on time.
-  logic reinsert_expected;
+  // Decided in the write slot before. A reinsertion whose gap comes in this cycle is on time. A skip is made only
+  // for an on-time reinsertion in the next read slot, so that the request takes that slot and the hole ends the
+  // run of late reinsertions that it starts. A skip ahead of a late one would leave its hole to an earlier run.
+  // The pointer moves one cycle after a start, so the entry after it is the next one then.
+  logic [HOLD_BITS-1:0] issue_next;
+  logic reinsert_on_time_next;
 
-  assign reinsert_expected = pop5_valid || (hold_waiting[issue_pointer] && hold_gap_ready[issue_pointer]);
+  assign issue_next = issue_pointer + HOLD_BITS'(stage_kind[1] == KIND_REINSERT || stage_kind[1] == KIND_IDLE);
+  assign reinsert_on_time_next = pop5_valid && !(hold_waiting[issue_next] && hold_gap_ready[issue_next]);
   assign request_skip = !slot_phase
     && !request_steal_due
-    && reinsert_expected
+    && reinsert_on_time_next
     && stage_kind[1] != KIND_REQUEST_READ
     && stage_kind[1] != KIND_REQUEST_INSERT
     && (request_state == REQUEST_INSERT_READY || (request_state == REQUEST_READY && !request_flow_held));
