@@ -225,11 +225,16 @@ t is the cycle of the grant transfer. Because g is at least the exact gap, the f
 is the one that the wheel read for that grant, which lies between the flow's rate at the pop and its rate at the
 reinsertion write, because updates of the flow wait between them.
 
-Request rate. The wheel takes one request at a time. A request for a queued flow takes one list operation, which
-reads and updates the flow word, and a request for an idle flow takes a second one, which inserts the flow. While
-the wheel is backlogged, each list operation costs one pop, so a request for a queued flow costs one pop and a
-request for an idle flow two. A request for the flow at the head of the current slot also holds the pops until it
-has read that flow's word. Requests are not a throughput path of the block.
+Request rate. The wheel takes one request at a time, in at most 18 cycles each unless the request waits for its
+flow (below) or for room for its bytes. A request for a queued flow takes one list operation, which reads and
+updates the flow word, and a request for an idle flow takes a second one, which inserts the flow. With
+``txr_valid`` held high and the wheel backlogged, the wheel takes a request for a queued flow every 8.0 to 8.3
+cycles and one for an idle flow every 16.0 cycles (bench ``test=request_rate``, seeds 1 to 12). Requests go faster
+on a quieter wheel. While the wheel is backlogged, each list operation costs one pop, so a request for a queued
+flow costs one pop and a request for an idle flow two. The operation takes the read slot of a reinsertion that is
+on time, and that reinsertion and the ones queued behind it start one read slot later, within the bound below. A
+request for the flow at the head of the current slot also holds the pops until it has read that flow's word.
+Requests are not a throughput path of the block.
 
 Latency. Without bank contention, a popped flow is reinserted at most 12 cycles after its pop. A grant appears on
 the port at most 8 cycles after its pop while ``grant_ready`` is high. ``now`` is held while a grant waits, so a grant

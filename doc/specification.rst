@@ -138,10 +138,11 @@ The wheel is built from four parts that run side by side.
 - **List engine.** One list operation every two cycles: a reinsertion, an idle write, or a request. A request first
   reads the flow word. An insertion reads the target slot's word, then the old tail's flow word, then writes the
   old tail's word with the new link, the inserted flow's word and the slot's new word. Reinsertions go before
-  requests. A request that has seen two reinsertions go first holds back one pop and takes the gap that the
-  missing reinsertion leaves about six cycles later. It holds back no other pop until that gap has passed, so
-  each list operation of a request costs one pop while the wheel is backlogged. The insertion that follows the
-  read of an idle flow holds back its pop at once.
+  requests, with one exception. When the next read slot belongs to a reinsertion that is on time, a waiting list
+  operation of a request holds back the pop of that slot and takes the reinsertion's slot. That reinsertion and
+  the ones behind it start one read slot late, until the gap that the missing pop leaves six cycles later. A late
+  reinsertion is never displaced again, so a reinsertion still starts at most 8 cycles after its pop, and each
+  list operation of a request costs one pop while the wheel is backlogged.
 - **Advance.** When the advance rule holds, the list engine stops taking new operations, the operations in flight
   finish, the new current slot's word is read into the registers, and the bank word of that slot is cleared.
 
