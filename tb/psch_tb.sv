@@ -3238,22 +3238,37 @@ module psch_tb;
   // pop can differ by about 10 grants.
   localparam int RATE_TOLERANCE = 12;
 
-  // Kind 0 offers nothing, 1 a byte for a random queued flow, 2 ten bytes for the next idle flow. Counts over the
-  // window that follows the fill.
-  task automatic request_window(input int kind, inout int unsigned idle_flow, output int taken, output int grants,
-                                output int backlog_grants);
+  // Rate samples keep moving flows between gaps of one and two slots, so that consecutive reinsertions go to
+  // different slots. A sample of 30,000 ns (above RTT_HIGH) cuts the rate to 12,000 or less, clamped at 8,000, and
+  // a sample of 0 adds AI_STEP back up to 16,000.
+  localparam int MIXED_MIN_RATE = 8000;
+  localparam int MIXED_AI_STEP = 8000;
+  localparam longint MIXED_WINDOW = 6000;
+  localparam int MIXED_SPACING = 16;
+  bit gap_mixing;
+
+  // Kind 0 offers nothing, 1 a byte for a random queued flow, 2 ten bytes for the next idle flow, 3 a byte for the
+  // flow of the latest grant once every MIXED_SPACING cycles. Counts over the window that follows the fill.
+  task automatic request_window(input int kind, input longint length, inout int unsigned idle_flow, output int taken,
+                                output int grants, output int backlog_grants);
     longint fill;
+    int unsigned granted_flow;
     fill = kind == 0 ? 0 : RATE_FILL;
+    granted_flow = 1;
     taken = 0;
     grants = 0;
     backlog_grants = 0;
-    for (longint i = 0; i < fill + RATE_WINDOW; i++) begin
+    for (longint i = 0; i < fill + length; i++) begin
       @(negedge clk);
       if (i >= fill) begin
         if (txr_valid && txr_ready) taken++;
         if (grant_valid && grant_ready) grants++;
         if (grant_valid && grant_ready && grant_data[9:0] <= 500) backlog_grants++;
       end
+      if (grant_valid && grant_ready) granted_flow = grant_data[9:0];
+      while (gap_mixing && rtt_script.size() < 2)
+        rtt_script.push_back({14'd0, chance(50) ? 24'd30000 : 24'd0, 10'(rand_range(1, 500))});
+      if (kind == 3 && i % MIXED_SPACING == 0) txr_script.push_back({22'd1, 10'(granted_flow)});
       while (kind == 1 && txr_script.size() < 2) txr_script.push_back({22'd1, 10'(rand_range(1, 500))});
       while (kind == 2 && txr_script.size() < 2) begin
         if (idle_flow >= FLOWS) fail($sformatf("idle flows 600 to %0d all requested within one window", FLOWS - 1));
@@ -3267,9 +3282,9 @@ module psch_tb;
 
   task automatic run_request_rate();
     int unsigned idle_flow;
-    int taken[3];
-    int grants[3];
-    int backlog_grants[3];
+    int taken[5];
+    int grants[5];
+    int backlog_grants[5];
     int lost;
     real per_request;
     reset_both(8, 4);
@@ -3284,12 +3299,12 @@ module psch_tb;
 
     // Backlog alone
     idle_flow = 600;
-    request_window(0, idle_flow, taken[0], grants[0], backlog_grants[0]);
+    request_window(0, RATE_WINDOW, idle_flow, taken[0], grants[0], backlog_grants[0]);
     $display("request_rate: no requests, %0d grants in %0d cycles, %0.4f a cycle", grants[0], RATE_WINDOW,
              real'(grants[0]) / real'(RATE_WINDOW));
 
     // Queued flows, one list operation each
-    request_window(1, idle_flow, taken[1], grants[1], backlog_grants[1]);
+    request_window(1, RATE_WINDOW, idle_flow, taken[1], grants[1], backlog_grants[1]);
     per_request = taken[1] > 0 ? real'(RATE_WINDOW) / real'(taken[1]) : real'(RATE_WINDOW);
     lost = grants[0] - grants[1];
     $display("request_rate: queued flows, %0d requests in %0d cycles, %0.2f cycles a request, %0d grants, %0d lost",
@@ -3304,7 +3319,7 @@ module psch_tb;
     // Idle flows, a second list operation for the insertion. Each new flow is granted once in the next slot, and
     // that grant is a pop like any other, so the lost grants count every flow.
     wait_cycles(400);
-    request_window(2, idle_flow, taken[2], grants[2], backlog_grants[2]);
+    request_window(2, RATE_WINDOW, idle_flow, taken[2], grants[2], backlog_grants[2]);
     per_request = taken[2] > 0 ? real'(RATE_WINDOW) / real'(taken[2]) : real'(RATE_WINDOW);
     lost = grants[0] - grants[2];
     $display("request_rate: idle flows, %0d requests in %0d cycles, %0.2f cycles a request, %0d grants (%0d of flows 1 to 500), %0d lost",
@@ -3315,6 +3330,32 @@ module psch_tb;
     if (lost > 2 * taken[2] + RATE_TOLERANCE)
       fail($sformatf("%0d requests for idle flows cost %0d grants in %0d cycles (%0d against %0d without requests), above two pops a request plus %0d",
                      taken[2], lost, RATE_WINDOW, grants[2], grants[0], RATE_TOLERANCE));
+
+    // Requests for the flow just granted, with mixed gaps. Such a request waits for the flow's reinsertion, and
+    // its list operation then often cannot start in the read slot that its skipped pop was meant for, since the
+    // tail of the other slot lies in its flow bank. It must still cost one pop. The requests are spaced so that a
+    // second skipped pop is not used by the next request and shows as a lost grant.
+    reg_write_value(REG_MIN_RATE, MIXED_MIN_RATE);
+    reg_write_value(REG_AI_STEP, MIXED_AI_STEP);
+    gap_mixing = 1'b1;
+    wait_cycles(1000);
+    request_window(0, MIXED_WINDOW, idle_flow, taken[3], grants[3], backlog_grants[3]);
+    $display("request_rate: mixed gaps, no requests, %0d grants in %0d cycles, %0.4f a cycle", grants[3],
+             MIXED_WINDOW, real'(grants[3]) / real'(MIXED_WINDOW));
+    request_window(3, MIXED_WINDOW, idle_flow, taken[4], grants[4], backlog_grants[4]);
+    gap_mixing = 1'b0;
+    rtt_script.delete();
+    while (rtt_busy) @(posedge clk);
+    per_request = taken[4] > 0 ? real'(MIXED_WINDOW) / real'(taken[4]) : real'(MIXED_WINDOW);
+    lost = grants[3] - grants[4];
+    $display("request_rate: mixed gaps, just-granted flows, %0d requests in %0d cycles, %0.2f cycles a request, %0d grants, %0d lost",
+             taken[4], MIXED_WINDOW, per_request, grants[4], lost);
+    if (per_request > RATE_LIMIT)
+      fail($sformatf("requests for just-granted flows with mixed gaps taken once every %0.2f cycles, above %0.1f: %0d requests in %0d cycles with one offered every %0d cycles",
+                     per_request, RATE_LIMIT, taken[4], MIXED_WINDOW, MIXED_SPACING));
+    if (lost > taken[4] + RATE_TOLERANCE)
+      fail($sformatf("%0d requests for just-granted flows with mixed gaps cost %0d grants in %0d cycles (%0d against %0d without requests), above one pop a request plus %0d",
+                     taken[4], lost, MIXED_WINDOW, grants[4], grants[3], RATE_TOLERANCE));
 
     // A larger QUANTUM for the drain lets each flow take what is left in one grant instead of some 50 more slots
     // of 1,000 cycles.
