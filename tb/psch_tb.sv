@@ -1859,6 +1859,85 @@ module psch_tb;
     reg_write_value(REG_QUANTUM, 16384);
   endtask
 
+  // Wheel pops of bank 0 flows take every read slot of lane 0, so lane 0 takes no event while they last. Four
+  // events fill its queue, a fifth waits in the port buffer with an event for the chosen flow behind it, and an
+  // event for that flow on the other port arrives behind both. Its own lane is empty, yet it must be applied after
+  // the older event (Interface, Requests that meet). The run fails if the buffer was not full when the younger
+  // event arrived, since the rate check would then prove nothing.
+  task automatic held_event_order(input bit samples_wait, input int unsigned flow, input int unsigned row);
+    logic [31:0] notification;
+    logic [47:0] sample;
+    logic [63:0] start_word;
+    logic [63:0] in_order;
+    logic [63:0] swapped;
+    logic [63:0] word;
+    longint seen;
+    longint start;
+    bit [1:0] full;
+    notification = {20'h0, 2'd0, flow[9:0]};
+    sample = {14'h0, 24'd10000, flow[9:0]};
+    start_word = rate_word(9000, 12000, 1000, 30000);
+    if (samples_wait) begin
+      in_order = apply_cn(apply_rtt(start_word, 10000, params), 0, params);
+      swapped = apply_rtt(apply_cn(start_word, 0, params), 10000, params);
+    end else begin
+      in_order = apply_rtt(apply_cn(start_word, 0, params), 10000, params);
+      swapped = apply_cn(apply_rtt(start_word, 10000, params), 0, params);
+    end
+    if (in_order == swapped) fail($sformatf("flow %0d: both event orders give rate word %h", flow, in_order));
+    window_write_rate(flow, start_word);
+
+    // Bank 0 flows in one slot behind a held grant
+    grant_mode = 0;
+    grant_level = 1'b0;
+    send_txr({22'd1, 10'd1022});
+    wait_cycles(60);
+    for (int i = 0; i < 24; i++) send_txr({22'd100, 10'(4 * (row + i))});
+    seen = grants_seen;
+    grant_level = 1'b1;
+    start = cycle;
+    while (grants_seen < seen + 2) begin
+      @(posedge clk);
+      if (cycle - start > 2000) fail("bank 0 flows not granted behind the held grant");
+    end
+
+    // Lane 0 queue and the two waiting events
+    @(negedge clk);
+    for (int i = 0; i < 5; i++) begin
+      if (samples_wait) rtt_script.push_back({14'h0, 24'd100, 10'(4 * (row + 24 + i))});
+      else cn_script.push_back(decay_event(4 * (row + 24 + i)));
+    end
+    if (samples_wait) rtt_script.push_back(sample);
+    else cn_script.push_back(notification);
+    wait (rtt_script.size() == 0 && cn_script.size() == 0);
+    while (cn_busy || rtt_busy) @(posedge clk);
+
+    // The younger event, taken while the other buffer stays full
+    @(negedge clk);
+    if (samples_wait) cn_script.push_back(notification);
+    else rtt_script.push_back(sample);
+    start = cycle;
+    forever begin
+      @(negedge clk);
+      if (samples_wait ? cn_valid && cn_ready : rtt_valid && rtt_ready) break;
+      if (cycle - start > 100) fail($sformatf("flow %0d: younger event not taken", flow));
+    end
+    full[0] = samples_wait ? !rtt_ready : !cn_ready;
+    @(negedge clk);
+    full[1] = samples_wait ? !rtt_ready : !cn_ready;
+    if (full != 2'b11)
+      fail($sformatf("flow %0d: the other port's buffer was not full when the younger event arrived (%b)", flow,
+                     full));
+
+    // Rate word in arrival order
+    wait_cycles(APPLY_CYCLES + 2);
+    window_read_rate(flow, word);
+    if (word !== in_order)
+      fail($sformatf("flow %0d rate word %h, expected %h in arrival order (%h in the other order)", flow, word,
+                     in_order, swapped));
+    drain(100000);
+  endtask
+
   task automatic run_registers();
     logic [31:0] data;
     logic [63:0] word;
@@ -2019,6 +2098,10 @@ module psch_tb;
     grant_level = 1'b1;
     for (int i = 0; i < 4; i++) window_read_rate(4, word);
     drain(100000);
+
+    // Events of one flow on both ports, the older one held behind a stalled lane
+    held_event_order(1'b1, 601, 130);
+    held_event_order(1'b0, 602, 160);
 
     reg_write_value(REG_QUANTUM, 4096);
     reg_write_value(REG_MIN_RATE, 2000);
