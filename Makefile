@@ -81,7 +81,10 @@ final: route
 # in scan shift with the fast corner alone and the shift SDC, because with both corners loaded the shift clocks
 # take the slow corner's latency at the fast one (run t8). A third pass mends hold again on an extraction of the
 # result: the first pass times the nets that it routes again on estimates, and on run t10 an SRAM data input that
-# its timer left at 12 ps or more read 9.1 ps at sign-off. The later passes route only the nets that they touch.
+# its timer left at 12 ps or more read 9.1 ps at sign-off. A fourth pass mends setup and then hold on an
+# extraction of that result: the first pass repairs setup on estimates of the wires that its full route redraws,
+# and run t21's routed result read -4.95 ps on the flow's extraction after a first pass that ended at +5.1 ps.
+# The later passes route only the nets that they touch.
 # Each pass reads an extraction made in a session of its
 # own (flow/eco_extract.tcl). The flow's fill, final and GDS steps then run on the result, in a variant of its
 # own. It starts from the routed database, so it runs beside the base variant's final step.
@@ -125,6 +128,10 @@ eco-steps:
 		RUN_LOG_NAME_STEM=5_2_eco_hold_extract run
 	$(ORFS_ECO) $(ECO_SETTINGS) PSCH_ECO_PASS=hold PSCH_ECO_SPEF=5_2_eco_hold_input.spef \
 		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_hold run
+	$(ORFS_ECO) PSCH_ECO_SPEF=5_2_eco_setup_input.spef RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
+		RUN_LOG_NAME_STEM=5_2_eco_setup_extract run
+	$(ORFS_ECO) $(ECO_SETTINGS) PSCH_ECO_PASS=setup_hold PSCH_ECO_SPEF=5_2_eco_setup_input.spef \
+		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_setup run
 	$(ORFS_ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # PHYSICAL FLOW CHECKS AND VIEWS

@@ -7,12 +7,15 @@
 # Run by 'make eco' through the flow's 'run' target, so the flow's variables are set.
 # With PSCH_ECO_PASS = shift_hold the same steps mend hold in scan shift alone, in a session with only the fast
 # corner loaded and the shift mode's own SDC (see SHIFT HOLD below). With PSCH_ECO_PASS = hold they mend hold
-# alone, as the first pass does, on an extraction of the nets that the earlier passes routed.
+# alone, as the first pass does, on an extraction of the nets that the earlier passes routed. With
+# PSCH_ECO_PASS = setup_hold they mend setup and then hold on an extraction of the result, since the first pass
+# times the wires that its full route redraws on estimates.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set shift_pass [env_var_equals PSCH_ECO_PASS shift_hold]
 set first_pass [expr {![env_var_exists_and_non_empty PSCH_ECO_PASS]}]
-if {!$first_pass && $::env(PSCH_ECO_PASS) ni {shift_hold hold}} {
+set setup_pass [expr {$first_pass || [env_var_equals PSCH_ECO_PASS setup_hold]}]
+if {!$first_pass && $::env(PSCH_ECO_PASS) ni {shift_hold hold setup_hold}} {
   error "eco: unknown pass $::env(PSCH_ECO_PASS)"
 }
 if {$shift_pass} {
@@ -100,6 +103,8 @@ set_placement_padding -global \
 # Slew and capacitance first: the routed run of t6 left 26 input pins above the 320 ps slew limit.
 if {$first_pass} {
   repair_design_helper
+}
+if {$setup_pass} {
   log_cmd repair_timing -setup -setup_margin $::env(PSCH_ECO_SETUP_MARGIN) -repair_tns 100 \
     -max_iterations $::env(PSCH_ECO_SETUP_ITERATIONS) -verbose
 }
