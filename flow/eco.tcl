@@ -104,9 +104,14 @@ set_placement_padding -global \
 if {$first_pass} {
   repair_design_helper
 }
-if {$setup_pass} {
+# On the result of the earlier passes the buffering moves stop with RSZ-0074, since some nets' global routes no
+# longer reach all their pins (run t21), so the setup_hold pass sizes, swaps and clones only.
+if {$first_pass} {
   log_cmd repair_timing -setup -setup_margin $::env(PSCH_ECO_SETUP_MARGIN) -repair_tns 100 \
     -max_iterations $::env(PSCH_ECO_SETUP_ITERATIONS) -verbose
+} elseif {$setup_pass} {
+  log_cmd repair_timing -setup -setup_margin $::env(PSCH_ECO_SETUP_MARGIN) -repair_tns 100 \
+    -max_iterations $::env(PSCH_ECO_SETUP_ITERATIONS) -skip_buffering -skip_buffer_removal -verbose
 }
 # Hold buffers may not take setup below the setup margin. The kit's hold-buffer cells serve first
 # (flow/hold_cells.tcl).
