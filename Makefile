@@ -97,6 +97,9 @@ ECO_RESULTS  = $(FLOW_WORK)/results/asap7/psch/$(ECO_VARIANT)
 # The clock root nets' double-spacing rule comes off before the incremental route (flow/eco.tcl): with it, the
 # route of run t6's ECO kept 35 violations at those nets' pins; without it, none.
 ECO_SETTINGS = PSCH_ECO_SETUP_ITERATIONS=100 PSCH_ECO_SETUP_MARGIN=5 PSCH_ECO_HOLD_MARGIN=12 PSCH_ECO_CLEAR_NDR=1
+# The fourth pass repairs setup to a 15 ps margin: on run t21, at 5 ps, the 29 nets that it routed again read 7.7 ps
+# worse than their estimates (+5.2 ps repaired, -2.5 ps on the routed result).
+ECO_SETUP_SETTINGS = PSCH_ECO_SETUP_ITERATIONS=100 PSCH_ECO_SETUP_MARGIN=15 PSCH_ECO_HOLD_MARGIN=12 PSCH_ECO_CLEAR_NDR=1
 # The first pass takes the wires off every signal net and routes the block again along the global routes. Run
 # t20's incremental route of its 349 changed nets kept 265 violations through 64 iterations, twice.
 ECO_FIRST    = PSCH_ECO_FULL_ROUTE=1
@@ -107,7 +110,7 @@ ORFS_ECO     = $(subst NUM_CORES=$(NUM_CORES),NUM_CORES=$(ECO_CORES),\
 
 eco: route
 	$(STAGE) --stage eco --after route --result $(ECO_RESULTS)/6_final.gds \
-		--settings "$(ECO_SETTINGS) $(ECO_FIRST) ECO_CORES=$(ECO_CORES)" --inputs flow/eco_extract.tcl flow/eco.tcl flow/hold_cells.tcl constraints/psch_shift.sdc -- \
+		--settings "$(ECO_SETTINGS) $(ECO_SETUP_SETTINGS) $(ECO_FIRST) ECO_CORES=$(ECO_CORES)" --inputs flow/eco_extract.tcl flow/eco.tcl flow/hold_cells.tcl constraints/psch_shift.sdc -- \
 		$(MAKE) --no-print-directory eco-steps
 
 eco-steps:
@@ -130,7 +133,7 @@ eco-steps:
 		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_hold run
 	$(ORFS_ECO) PSCH_ECO_SPEF=5_2_eco_setup_input.spef RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
 		RUN_LOG_NAME_STEM=5_2_eco_setup_extract run
-	$(ORFS_ECO) $(ECO_SETTINGS) PSCH_ECO_PASS=setup_hold PSCH_ECO_SPEF=5_2_eco_setup_input.spef \
+	$(ORFS_ECO) $(ECO_SETUP_SETTINGS) PSCH_ECO_PASS=setup_hold PSCH_ECO_SPEF=5_2_eco_setup_input.spef \
 		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_setup run
 	$(ORFS_ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
