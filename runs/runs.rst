@@ -222,3 +222,15 @@ from the flow's own report (ideal clocks before the tree), or from ``signoff run
      - 0 (router); 0 in the deck's 49 windows
      - 11,347
      - ``t20_release.rst``
+   * - t21
+     - 532e5da (fourth ECO pass at 773fcf4)
+     - release 1.4: the flow and the timing ECO from a clean checkout, then a fourth ECO pass for setup on the
+       result, run by hand on the build; sign-off with ``--record`` and ``--release`` from the project's checkout
+       on its build folder; hand-off views
+     - +3.0 at sign-off (-4.95 before the fourth pass)
+     - 0
+     - +12.0 ps worst at sign-off, in every mode; 1,096 hold buffers
+     - 0 on every layer
+     - 0 (router); 0 in the deck's 49 windows
+     - 11,345
+     - ``t21_release.rst``

@@ -1,26 +1,26 @@
 name,figure,value
-psch,bench_cycles,27591
+psch,bench_cycles,28427
 psch,bench_event_rate,2
-psch,bench_grant_rate,0.4951
+psch,bench_grant_rate,0.4956
 psch,bench_lanes,4
 psch,bench_power_end_ns,30422.5
 psch,bench_power_start_ns,27422.5
-psch,bench_shift_end_ns,15224
-psch,bench_shift_start_ns,5225.3
-psch,cell_area_um2,6431.5
+psch,bench_shift_end_ns,15344
+psch,bench_shift_start_ns,5345.3
+psch,cell_area_um2,6429.37
 psch,core_area_um2,21947
 psch,die_area_um2,23328
-psch,excepted_endpoints,5734
+psch,excepted_endpoints,5730
 psch,exceptions,42
-psch,hold_slack_ns,0.01202
+psch,hold_slack_ns,0.012022
 psch,lane_event_rate,0.5
 psch,max_delays_ns,1.25
 psch,period_ns,1.25
-psch,power_mw,34.8117
-psch,setup_slack_ns,0.016764
-psch,synth_cells,43650
-psch,timed_endpoints,48682
-psch,wire_length_um,461504
+psch,power_mw,34.528
+psch,setup_slack_ns,0.003024
+psch,synth_cells,43016
+psch,timed_endpoints,48668
+psch,wire_length_um,469689
 psch-counters,bench_cycles,28431
 psch-counters,bench_event_rate,2
 psch-counters,bench_grant_rate,0.4954
