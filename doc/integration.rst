@@ -3,8 +3,23 @@ Integration notes
 
 These notes are for the chip team that places Karlstad-PSCH in the NIC and for the test engineers. The block is one
 flat ASAP7 macro of 216 x 108 um with ten SRAMs inside. The port list and register map are in the interface note.
-The views of release 1.3 come from run t20, its clean-checkout run in ``runs/t20_release.rst``, and the figures
+The views of release 1.4 come from run t21, its clean-checkout run in ``runs/t21_release.rst``, and the figures
 below from that run unless they name another.
+
+Release 1.4
+-----------
+
+Release 1.4 changes how the wheel gives a transmit request's list operation a read slot on a backlogged wheel, and
+is laid out anew from its RTL. What changes for the integrator:
+
+- A request takes at most 18 cycles again, as the interface stated up to release 1.2. On a backlogged wheel the
+  block takes a request for a queued flow every 8.0 to 8.3 cycles and one for an idle flow every 16.0 cycles, where
+  release 1.3 took 17.4 and 29.7. Each list operation still costs one pop, so a host that sends requests at the
+  full rate to a backlogged block now takes more of its grant rate than before (Interface, Timer wheel).
+- A reinsertion whose read slot a request takes starts one read slot later. A popped flow is still reinserted at
+  most 12 cycles after its pop without bank contention, so rate events still wait at most that long for it.
+- Placement, clock trees and wires are new, and with them the scan chain order, the timing views and the SPEF. A
+  tester program must take release 1.4's ``scan_chains.txt``. Pins, outline and supply straps are unchanged.
 
 Release 1.3
 -----------
@@ -24,9 +39,8 @@ mended. It is laid out anew from its RTL by the project's flow. What changes for
 - The ready ports' gate takes the core reset and ``bist_active`` from flops, so each ready output has a second,
   shorter path. Their early clock-to-output is about 220 ps shorter than the late one at SS and 120 ps at FF, where
   other outputs differ by 6 to 29 ps, and their hold at the 0 ps minimum budget is +59 ps at FF (run t20).
-- Placement, clock trees and wires are new, and with them the scan chain order, the timing views and the SPEF. A
-  tester program must take release 1.3's ``scan_chains.txt``. The pins, outline and supply straps follow the same
-  pin plan and floorplan, which ``make handoff-check`` holds the LEF to.
+- The pins, outline and supply straps follow the same pin plan and floorplan as before, which ``make
+  handoff-check`` holds the LEF to.
 
 Hand-off views
 --------------
@@ -81,8 +95,8 @@ The views leave out the following:
   into every arc, the clock's too.
 
 ``make handoff-check`` times chosen ports of every interface from the models and from the netlist with its SPEF, at
-SS and FF under ``psch_func.sdc``, and fails where the two differ by more than 5 ps. On release 1.3's views (run
-t20) the largest difference was 2.9 ps at SS and 2.4 ps at FF, both on ``grant_data[0]`` (``runs/t20_release.rst``).
+SS and FF under ``psch_func.sdc``, and fails where the two differ by more than 5 ps. On release 1.4's views (run
+t21) the largest difference was 3.6 ps at SS and 3.1 ps at FF, both on ``mbist_done`` (``runs/t21_release.rst``).
 
 Placement and pins
 ------------------
@@ -142,9 +156,9 @@ held while the block is idle.
 Margins for the top
 -------------------
 
-Run t20 signs off setup and hold in every mode at SS, TT and FF with the sign-off extraction and 5% OCV. The port
+Run t21 signs off setup and hold in every mode at SS, TT and FF with the sign-off extraction and 5% OCV. The port
 rows give the worst of the ports that ``make handoff-check`` samples, a few on each interface, timed at their
-budgets from the netlist with its SPEF.
+budgets from the netlist with its SPEF. They are run t20's, since they were not taken again from run t21's views.
 
 .. list-table::
    :header-rows: 1
@@ -153,10 +167,10 @@ budgets from the netlist with its SPEF.
      - setup at SS
      - hold at FF
    * - inside the block, ``func``, ``capture`` and ``bist``
-     - +16.8 ps
+     - +3.0 ps
      - +12.0 ps
    * - inside the block, ``shift``
-     - +588 ps
+     - +653 ps
      - +12.0 ps
    * - event inputs (``cn_*``, ``rtt_*``, ``txr_*``, ``grant_ready``), 500 ps budget
      - +247 ps
@@ -178,9 +192,9 @@ budgets from the netlist with its SPEF.
      - +55 ps
 
 Timed flat inside a top on this kit, hold inside a block reads 4 to 6 ps worse than the block alone, so the top can
-expect about 6 ps of hold margin inside the block. The worst setup path runs from ``AI_STEP`` (``u_regs.ai_step``)
-through lane 2's rate update to its write word, and the worst hold path from the register port's write-data input
-register into the scan input of the next register. The ready outputs' worst setup, ``txr_ready``, starts at
+expect about 6 ps of hold margin inside the block. The worst setup path runs from ``RTT_HIGH`` (``u_regs.rtt_high``)
+through lane 3's rate update to its write word, and the worst hold path lies between two of the payload crossing's
+west stage registers. The ready outputs' worst setup, ``txr_ready``, starts at
 ``u_mbist.bist_active`` and passes the gate that drops the ready ports in reset.
 
 Resets

@@ -6,47 +6,48 @@ releases transmit grants from a 512-slot timer wheel so that no flow is granted 
 flat ASAP7 block at 800 MHz with ten SRAM macros, and it carries the NIC's 544-bit transmit payload bus across from
 west to east through two flop stages.
 
-![Routed layout of release 1.3 (run t20)](runs/t20_routed.png)
+![Routed layout of release 1.4 (run t21)](runs/t21_routed.png)
 
-Release 1.3 is commit 6797aa0. It has release 1.2's function, with the writable and saturating counters, and mends
-five faults that simulation at the ports found in release 1.2: rate events and requests of a flow that the wheel
-pops at every reinsertion waited for ever, requests queued when a slot change became pending were held past it, a
-request on a backlogged wheel cost two or four pops instead of one for each list operation, the event and request
-ports were ready at the edge at which their logic was reset, and a register access raised during `rst_n` or held
-across it was never answered. The five cases are tests in the bench (`test=wheel_rules`, `test=reset_rules`). The
-block is laid out anew from this RTL by the project's flow: `make eco` in a clean checkout with an empty build
-folder (run t20, `runs/t20_release.rst`), with the timing ECO's first pass routing the whole block again. It is
+Release 1.4 is commit 64936cc. It has release 1.3's function and mends the request rate of a backlogged
+wheel: release 1.3 took a request for an idle flow only every 29.7 cycles and one for a queued flow every 17.4,
+against the 10 to 18 cycles a request that the interface had stated. A waiting list operation now takes the read
+slot of an on-time reinsertion, whose run of late reinsertions ends at the hole of the pop that the operation
+skipped, so each list operation still costs one pop. The case is a test in the bench (`test=request_rate`, in
+`test=wheel_rules`). The block is laid out anew from this RTL by the project's flow: `make eco` in a clean checkout
+with an empty build folder and a fourth ECO pass for setup on the result (run t21, `runs/t21_release.rst`). It is
 signed off: `signoff run signoff/psch.toml --release` on that build, from the project's checkout where the locked
 limits are found, ends with SIGNOFF PASS, 29 checks passed with the lock and the record.
 
-Earlier releases: release 1.2 is commit 7c31484, release 1.1 with the counters as an ECO on its routed database,
-which was not signed off (`runs/t19_release.rst`); release 1.1 is commit e7a0785 (`runs/t15_release.rst`) and
-release 1.0 commit 1ee185a (`runs/t12_release.rst`). The figures below come from run t20 unless a row names another.
+Earlier releases: release 1.3 is commit 6797aa0 (`runs/t20_release.rst`), release 1.2 commit 7c31484, release 1.1
+with the counters as an ECO on its routed database, which was not signed off (`runs/t19_release.rst`); release 1.1
+is commit e7a0785 (`runs/t15_release.rst`) and release 1.0 commit 1ee185a (`runs/t12_release.rst`). The figures
+below come from run t21 unless a row names another.
 
 | target | required | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS from a clean checkout, with the lock and the record | SIGNOFF PASS with `--release`: 29 passed, the lock and the record included; not applicable: frozen, antenna, rebuilt, levels, faults | `runs/t20_release.rst` |
-| five faults at the ports | each case fails on release 1.2 and passes on release 1.3 | `test=wheel_rules` (re-popped flow, drain before a slot change, request cost) and `test=reset_rules` (ready at reset, access across `rst_n`) pass on RTL and both netlists, and fail on release 1.2's RTL | `runs/t20_release.rst` |
-| core clock | 800 MHz at SS, 0.63 V, 100 C | setup +16.8 ps at SS in `func`, `capture` and `bist` (`AI_STEP` into lane 2's write word); +347 ps at TT, +420 ps at FF | `runs/t20_release.rst` |
-| hold, all modes | met at SS, TT and FF; aim +10 ps for the NIC's top | +12.0 ps worst, at FF in every mode | `runs/t20_release.rst` |
-| hold buffers | at most 2,300 in the final database | 1,004 (payload 676, ports 120, scan shift 82, functional 126), and 667 port buffers as delay cells | `runs/t20_release.rst` |
-| size | about 50,000 placed instances | 48,325 placed (43,650 after synthesis), `LANES` = 4 | `runs/t20_release.rst` |
-| floorplan | 2:1 at 50% starting utilization; die at most 23,328 um2 | 216 x 108 um (23,328 um2), 52.3% routed | `runs/t20_release.rst` |
-| events per lane | at least 0.49 a cycle | 0.50 (2.0 a cycle over four lanes) | bench `test=workload`, run t20 |
-| grants | at least 0.49 a cycle | 0.4951 | bench `test=workload`, run t20 |
-| pop to reinsertion | at most 12 cycles without bank contention | the RTL assertion held in every bench run on the RTL | run t20 |
-| scan | 16 chains within 5%, flushed bit for bit | 347 to 348 flops, 0.3%; `make scan-sim` passes on the final database with eight patterns; one flop of 5,560 was compared under none of them, since its capture depends on SRAM outputs in every pattern | `runs/t20_release.rst` |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | `runs/t20_release.rst` |
-| coverage | 90% of lines and branches | 99.32% and 99.38% | `runs/t20_release.rst` |
-| SLVT share | at most 32% of cells | 8.0% of 48,311 cells on the final database (`make vt-share`) | `runs/t20_release.rst` |
-| group trees | under 30 ps apart at SS | 22.5 ps on the final database, sign-off's parasitics (`make group-skew`) | `runs/t20_release.rst` |
-| clock slew | at most 60 ps at TT | 23.9 ps | `runs/t20_release.rst` |
-| port registers | within 62.5 ps of their clock's mean | 28.7 ps worst (`clk` at SS) | `runs/t20_release.rst` |
-| routing | no overflow before detailed routing | 0 on every layer at global route; 0 router violations, 0 opens and 0 shorts in the final database; 0 DRC in the deck's 49 windows | `runs/t20_release.rst` |
-| power, functional workload | reported, SRAMs at no less than the specification's figures | 34.81 mW (33.55 mW in release 1.1); `make macro-power` passes with 0.14 mW added to each 256x64 macro | `runs/t20_release.rst` |
-| power, shift workload | reported | 6.41 mW over 10 us of shift (`signoff/psch_shift.toml`) | `runs/t20_release.rst` |
-| static IR drop | within 3% per rail at 1.25 times power (2.4% at power) | 1.75% functional, 0.23% shift | `runs/t20_release.rst` |
-| hand-off views | read back as the integrator reads them | Liberty within 2.9 ps of the netlist with its SPEF at SS and 2.4 ps at FF; LEF pins, obstructions and straps as planned (`make handoff-check`) | `runs/t20_release.rst` |
+| sign-off | SIGNOFF PASS from a clean checkout, with the lock and the record | SIGNOFF PASS with `--release`: 29 passed, the lock and the record included; not applicable: frozen, antenna, rebuilt, levels, faults | `runs/t21_release.rst` |
+| request rate | at most 18 cycles a request on a backlogged wheel, one pop for each list operation; fails on release 1.3 | one request every 8.02 to 8.24 cycles for queued flows and every 15.96 to 16.04 for idle flows, under one grant lost per list operation (`test=request_rate`, seeds 1 to 12); release 1.3's RTL fails at 29.70 cycles | `runs/t21_release.rst` |
+| five faults of release 1.2 | each case passes | `test=wheel_rules` (re-popped flow, drain before a slot change, request cost) and `test=reset_rules` (ready at reset, access across `rst_n`) pass on RTL and both netlists | `runs/t21_release.rst` |
+| core clock | 800 MHz at SS, 0.63 V, 100 C | setup +3.0 ps at SS in `func`, `capture` and `bist` (`RTT_HIGH` into lane 3's write word); +272 ps at TT, +375 ps at FF | `runs/t21_release.rst` |
+| hold, all modes | met at SS, TT and FF; aim +10 ps for the NIC's top | +12.0 ps worst, at FF in every mode | `runs/t21_release.rst` |
+| hold buffers | at most 2,300 in the final database | 1,096 (payload 779, ports 123, scan shift 59, functional 135), and 665 port buffers as delay cells | `runs/t21_release.rst` |
+| size | about 50,000 placed instances | 48,392 placed (43,016 after synthesis), `LANES` = 4 | `runs/t21_release.rst` |
+| floorplan | 2:1 at 50% starting utilization; die at most 23,328 um2 | 216 x 108 um (23,328 um2), 52.2% routed | `runs/t21_release.rst` |
+| events per lane | at least 0.49 a cycle | 0.50 (2.0 a cycle over four lanes) | bench `test=workload`, run t21 |
+| grants | at least 0.49 a cycle | 0.4956 | bench `test=workload`, run t21 |
+| pop to reinsertion | at most 12 cycles without bank contention | the RTL assertions (a reinsertion starts at most 8 cycles after its pop unless a buffer-room stall came within 15 cycles) held in every bench run on the RTL | run t21 |
+| scan | 16 chains within 5%, flushed bit for bit | 347 to 348 flops, 0.3%; `make scan-sim` passes on the final database with eight patterns, and every one of the 5,558 chain flops was compared under at least one of them | `runs/t21_release.rst` |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | `runs/t21_release.rst` |
+| coverage | 90% of lines and branches | 99.33% and 99.39% | `runs/t21_release.rst` |
+| SLVT share | at most 32% of cells | 11.7% of 48,378 cells on the final database (`make vt-share`) | `runs/t21_release.rst` |
+| group trees | under 30 ps apart at SS | 18.7 ps on the final database, sign-off's parasitics (`make group-skew`) | `runs/t21_release.rst` |
+| clock slew | at most 60 ps at TT | 48.3 ps (at `u_crossing.payload_out[15]`) | `runs/t21_release.rst` |
+| port registers | within 62.5 ps of their clock's mean | 29.7 ps worst (`clk` at SS) | `runs/t21_release.rst` |
+| routing | no overflow before detailed routing | 0 on every layer at global route; 0 router violations, 0 opens and 0 shorts in the final database; 0 DRC in the deck's 49 windows | `runs/t21_release.rst` |
+| power, functional workload | reported, SRAMs at no less than the specification's figures | 34.53 mW (34.81 mW in release 1.3); `make macro-power` passes with 0.14 mW added to each 256x64 macro | `runs/t21_release.rst` |
+| power, shift workload | reported | 6.43 mW over 10 us of shift (`signoff/psch_shift.toml`) | `runs/t21_release.rst` |
+| static IR drop | within 3% per rail at 1.25 times power (2.4% at power) | 1.73% functional, 0.22% shift | `runs/t21_release.rst` |
+| hand-off views | read back as the integrator reads them | Liberty within 3.7 ps of the netlist with its SPEF at SS and 3.1 ps at FF; LEF pins, obstructions and straps as planned (`make handoff-check`) | `runs/t21_release.rst` |
 
 ## Layout of the repository
 
@@ -78,7 +79,7 @@ is the project's sign-off. Python packages are listed in `requirements.txt`.
 | `make place` | synthesis, floorplan, power grid, scan insertion and global placement under `build/flow/` |
 | `make bench` | `signoff run signoff/psch.toml --only lock,design,bench,mutants,coverage` |
 | `make route`, `make final` | clock trees, scan order by tree leaf, global route with a bounded timing repair (`flow/grt.tcl`), detailed routing, fill and GDS; hold repair takes the kit's hold-buffer cells (`flow/hold_cells.tcl`) |
-| `make eco` | the timing ECO on the routed database (`flow/eco.tcl`): setup, hold to 12 ps and slew on the flow's own extraction, repeaters on a long `test_clk` trunk, a detailed route of the whole block again along the global routes, a second pass for hold in scan shift at the fast corner, a third for hold on an extraction of the result, then fill, final and GDS in the flow variant `eco`, which is the signed-off layout |
+| `make eco` | the timing ECO on the routed database (`flow/eco.tcl`): setup, hold to 12 ps and slew on the flow's own extraction, repeaters on a long `test_clk` trunk, a detailed route of the whole block again along the global routes, a second pass for hold in scan shift at the fast corner, a third for hold on an extraction of the result, a fourth for setup (to 15 ps, by sizing, pin swaps and clones) and then hold on a new extraction, then fill, final and GDS in the flow variant `eco`, which is the signed-off layout |
 | `make signoff` | every stage from the committed files to GDS and the timing ECO (`FINAL_VARIANT=base` takes the layout without it), `signoff run` on `signoff/psch.toml` and the shift workload (`signoff/psch_shift.toml`, power and IR), then the scan flush, four-state, SLVT share, floorplan, group skew, SRAM power, hold-buffer and hold-cause scripts on the final database |
 | `make group-skew` | mean clock arrival of the four group trees at SS, at most 30 ps apart |
 | `make macro-power` | each SRAM's access rate and power in both sign-off workloads against the specification's figures; fails where `macro_mw` falls short |
@@ -105,10 +106,10 @@ their results only at the same count.
 
 ## Status
 
-Release 1.3, commit 6797aa0, laid out from its RTL by run t20 from a clean checkout and signed off at the release
-bars (`runs/t20_release.rst`). RTL freeze for release 1.3: commit eaad5f4, the last that changed `rtl/`, which moved
-one declaration after run t20 had synthesized commit b624032's RTL. The synthesized database is the same byte for
-byte, so the layout stands, but `make signoff` was not run again at the release commit.
+Release 1.4, commit 64936cc, laid out from its RTL by run t21 from a clean checkout and signed off at the
+release bars (`runs/t21_release.rst`). RTL freeze for release 1.4: commit 532e5da, the last that changed `rtl/`.
+The fourth ECO pass ran by hand on run t21's build with the commands of `make eco-steps`; `make eco` was not run
+again from the start with that pass in place.
 No release changed a constraint, budget or limit.
 
 Closed: the RTL with its testbench, mutants, coverage and four-state reset simulation; the constraints of all four
@@ -120,9 +121,21 @@ both workloads with the SRAMs at no less than the specification's figures; the s
 on the final database; the hand-off views, read back against the netlist and the floorplan. The hold buffers were
 closed at their causes in release 1.1 (`runs/t13_hold_causes.rst`).
 
-Open: nothing for release 1.3. `signoff/pending` holds one row, release 1.2's goal on rerouted nets in the counters
+Open: nothing for release 1.4. `signoff/pending` holds one row, release 1.2's goal on rerouted nets in the counters
 ECO's configurations, which run at commit 5856bdc. Weaknesses, listed rather than hidden:
 
+- Setup at SS closes with 3.0 ps, the least of any release, on the lanes' `write_word` paths. This placement
+  started the clock-tree stage at -115 ps (run t20: -75 ps), and the fourth ECO pass lost about 13 ps of its
+  repaired margin in the route of the nets that it changed (`runs/t21_release.rst`).
+- The fourth ECO pass ran by hand on run t21's build with the commands of `make eco-steps`. Its key includes
+  `flow/eco.tcl`, so `make eco` in that build, or from a clean checkout, runs the whole ECO again; that rerun was not
+  made. The clock slew at TT rose from 23.9 to 48.3 ps at one payload crossing register, within the 60 ps limit, and
+  its cause was not looked into.
+- Requests cost the same pop for each list operation as in release 1.3 but are taken about twice as fast, so a
+  host that offers a request in every cycle to a backlogged block takes more of its grant rate: 0.37 grants a cycle
+  remain with requests for queued flows, against 0.49 without requests and 0.44 in release 1.3 (`test=request_rate`,
+  seed 10). The interface states at most 18 cycles a request. Release 1.2's figure of 10 to 18 also had a lower
+  end, which requests for queued flows now pass (8.0 to 8.3 cycles on a backlogged wheel, faster on a quiet one).
 - A request for the flow at the head of the current slot holds the pops until it has read that flow's word. The
   interface states this without a figure, and its worst case was not measured. The time from an event's transfer to its application is stated as what it waits for, with a
   bound for each, not as one measured worst case.
@@ -132,21 +145,21 @@ ECO's configurations, which run at commit 5856bdc. Weaknesses, listed rather tha
   gate acts, so a port can be ready at the edge of its reset there. No functional traffic runs in capture.
 - Mutants: the default draw leaves `request_tail_known` (a read of `stage_kind[0]`, outside the array, whose effect
   is timing within the stated request cost) and the BIST `element` case match (equivalent at the ports). The
-  `--seed 2` draw leaves three that have no effect at the ports and one that moves a slot change by one cycle, which
+  `--seed 2` draw leaves two that have no effect at the ports and one that moves a slot change by one cycle, which
   the interface does not fix (`doc/verification.rst`, Mutants).
 - The payload inputs carry 676 hold buffers in 544 chains, one chain an input beside its port buffer, which is a
   delay cell. Their need is the 0 ps minimum outside delay against a register clocked from a tree with no common
   path to the port: 16.5 ps of the clock skew are the 5% derates, which no placement of the register removes
   (`runs/t13_hold_causes.rst`). Moving the payload registers' clock earlier would spend port-skew budget that the
   NIC's top sees, and was not done.
-- A tester program written for an earlier release's `scan_chains.txt` does not fit release 1.3: the layout is new,
-  and the chains hold their flops in another order and four of them another length.
+- A tester program written for an earlier release's `scan_chains.txt` does not fit release 1.4: the layout is new,
+  and the chains hold their flops in another order.
 - The flow's hold repairs at the clock tree and global route read scan shift with both corners loaded, where the
   shift clocks take the slow corner's latency at the fast one. The ECO's shift pass reads shift as sign-off does
   (`runs/t10_hold_margin.rst`).
 - DRC ran on the deck's 49 windows in each run, and on 181 of the die's 242 windows in 17 draws on run t8's GDS.
   About 50 of the 61 never drawn lie mostly over the SRAMs. Those were not checked, and the draws were not repeated
-  on release 1.3's GDS.
+  on release 1.4's GDS.
 - The scan flush runs eight random patterns, which compare most but not all captured values in each. The rest depend
   on SRAM outputs, which the scan sequence leaves unknown. Of twelve gates changed at random in run t9's final
   netlist, the patterns found eight, and four stayed masked under all eight (`doc/verification.rst`, Scan shift
