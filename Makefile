@@ -321,7 +321,8 @@ handoff: $(FINAL_STAGE)
 
 # HAND-OFF VIEWS READ BACK
 # The Liberty models against the netlist with its SPEF at SS and FF, and the LEF's pin sides, pin-layer
-# obstructions and supply straps under the power feed points.
+# obstructions and supply straps under the power feed points; then the port margins for the top from the
+# read-back and the early clock-to-output tables (build/handoffcheck/margins.txt).
 .PHONY: handoff-check
 
 handoff-check:
@@ -330,4 +331,6 @@ handoff-check:
 		|| status=1; \
 	$(PYTHON) scripts/check_lef.py --lef $(HANDOFF_OUT)/psch.lef --sources $(POWER_SOURCES) \
 		--report build/handoffcheck/lef.txt || status=1; \
+	$(PYTHON) scripts/port_margins.py --readback build/handoffcheck/readback/report.txt \
+		--early-dir $(HANDOFF_OUT)/work --report build/handoffcheck/margins.txt || status=1; \
 	exit $$status
