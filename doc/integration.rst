@@ -3,8 +3,8 @@ Integration notes
 
 These notes are for the chip team that places Karlstad-PSCH in the NIC and for the test engineers. The block is one
 flat ASAP7 macro of 216 x 108 um with ten SRAMs inside. The port list and register map are in the interface note.
-The views of release 1.4 come from run t21, its clean-checkout run in ``runs/t21_release.rst``, and the figures
-below from that run unless they name another.
+The views of release 1.4 come from run t22, ``make signoff`` from a clean checkout (``runs/t22_release.rst``),
+and the figures below from that run unless they name another.
 
 Release 1.4
 -----------
@@ -37,8 +37,8 @@ mended. It is laid out anew from its RTL by the project's flow. What changes for
   waits for the request queue to drain. Rate events and requests of a flow that the wheel pops at every reinsertion
   are applied, and a request costs one pop for each list operation (Interface, Timer wheel).
 - The ready ports' gate takes the core reset and ``bist_active`` from flops, so each ready output has a second,
-  shorter path. Their early clock-to-output is about 220 ps shorter than the late one at SS and 120 ps at FF, where
-  other outputs differ by 6 to 29 ps, and their hold at the 0 ps minimum budget is +59 ps at FF (run t20).
+  shorter path. Their early clock-to-output is 246 to 287 ps shorter than the late one at SS and 112 to 154 ps at
+  FF, where other outputs differ by 7 to 30 ps, and their hold at the 0 ps minimum budget is +54.6 ps at FF.
 - The pins, outline and supply straps follow the same pin plan and floorplan as before, which ``make
   handoff-check`` holds the LEF to.
 
@@ -88,15 +88,15 @@ The views leave out the following:
 - The SRAMs have only a typical timing view, which every corner takes with a 10% derate each way. Paths through an
   SRAM are estimates at SS and FF, and so is the SRAM power.
 - ``write_timing_model`` takes each clock-to-output arc from the late analysis alone. The early view holds the early
-  clock-to-output, which is 13 to 29 ps shorter at SS and 6 to 16 ps at FF (run t20), and for ``cn_ready``,
-  ``rtt_ready`` and ``txr_ready`` about 220 ps at SS and 120 ps at FF (see Release 1.3). Read it with ``read_liberty
-  -min`` beside the late view, otherwise hold at a neighbour reads too well.
+  clock-to-output, which is 13.6 to 30.3 ps shorter at SS and 6.5 to 16.1 ps at FF, and for ``cn_ready``,
+  ``rtt_ready`` and ``txr_ready`` 246 to 287 ps at SS and 112 to 154 ps at FF (see Release 1.4). Read it with
+  ``read_liberty -min`` beside the late view, otherwise hold at a neighbour reads too well.
 - The models are written without ``set_driving_cell``, because ``write_timing_model`` would count the driving cell
   into every arc, the clock's too.
 
 ``make handoff-check`` times chosen ports of every interface from the models and from the netlist with its SPEF, at
-SS and FF under ``psch_func.sdc``, and fails where the two differ by more than 5 ps. On release 1.4's views (run
-t21) the largest difference was 3.6 ps at SS and 3.1 ps at FF, both on ``mbist_done`` (``runs/t21_release.rst``).
+SS and FF under ``psch_func.sdc``, and fails where the two differ by more than 5 ps. On release 1.4's views the
+largest difference was 3.64 ps at SS and 3.07 ps at FF, both on ``mbist_done``.
 
 Placement and pins
 ------------------
@@ -156,9 +156,9 @@ held while the block is idle.
 Margins for the top
 -------------------
 
-Run t21 signs off setup and hold in every mode at SS, TT and FF with the sign-off extraction and 5% OCV. The port
+Run t22 signs off setup and hold in every mode at SS, TT and FF with the sign-off extraction and 5% OCV. The port
 rows give the worst of the ports that ``make handoff-check`` samples, a few on each interface, timed at their
-budgets from the netlist with its SPEF. They are run t20's, since they were not taken again from run t21's views.
+budgets from the netlist with its SPEF (``build/handoffcheck/margins.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -173,23 +173,23 @@ budgets from the netlist with its SPEF. They are run t20's, since they were not 
      - +653 ps
      - +12.0 ps
    * - event inputs (``cn_*``, ``rtt_*``, ``txr_*``, ``grant_ready``), 500 ps budget
-     - +247 ps
-     - +37 ps
+     - +143 ps
+     - +57 ps
    * - payload inputs, 625 ps budget
-     - +348 ps
-     - +41 ps
+     - +347 ps
+     - +54 ps
    * - register port inputs, 2 ns budget
-     - +2,782 ps
-     - +26 ps
+     - +2,786 ps
+     - +23 ps
    * - outputs on ``clk`` (ready, grant and BIST ports), 500 ps budget
-     - +330 ps
-     - +56 ps
-   * - payload outputs, 625 ps budget
-     - +461 ps
-     - +50 ps
-   * - register port outputs, 2 ns budget
-     - +2,809 ps
+     - +301 ps
      - +55 ps
+   * - payload outputs, 625 ps budget
+     - +457 ps
+     - +51 ps
+   * - register port outputs, 2 ns budget
+     - +2,815 ps
+     - +58 ps
 
 Timed flat inside a top on this kit, hold inside a block reads 4 to 6 ps worse than the block alone, so the top can
 expect about 6 ps of hold margin inside the block. The worst setup path runs from ``RTT_HIGH`` (``u_regs.rtt_high``)

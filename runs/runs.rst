@@ -234,3 +234,14 @@ from the flow's own report (ideal clocks before the tree), or from ``signoff run
      - 0 (router); 0 in the deck's 49 windows
      - 11,345
      - ``t21_release.rst``
+   * - t22
+     - b972e7d (release 1.4, 64936cc, with its documents)
+     - release 1.4: ``make signoff`` from a clean checkout with an empty build folder, the four ECO passes included;
+       ``--record`` and ``--release`` from a second clone on its build folder; hand-off views
+     - +3.0 at sign-off
+     - 0
+     - +12.0 ps worst at sign-off, in every mode; 1,096 hold buffers
+     - 0 on every layer
+     - 0 (router); 0 in the deck's 49 windows
+     - 11,345
+     - ``t22_release.rst``

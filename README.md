@@ -6,48 +6,49 @@ releases transmit grants from a 512-slot timer wheel so that no flow is granted 
 flat ASAP7 block at 800 MHz with ten SRAM macros, and it carries the NIC's 544-bit transmit payload bus across from
 west to east through two flop stages.
 
-![Routed layout of release 1.4 (run t21)](runs/t21_routed.png)
+![Routed layout of release 1.4 (run t22)](runs/t22_routed.png)
 
 Release 1.4 is commit 64936cc. It has release 1.3's function and mends the request rate of a backlogged
 wheel: release 1.3 took a request for an idle flow only every 29.7 cycles and one for a queued flow every 17.4,
 against the 10 to 18 cycles a request that the interface had stated. A waiting list operation now takes the read
 slot of an on-time reinsertion, whose run of late reinsertions ends at the hole of the pop that the operation
 skipped, so each list operation still costs one pop. The case is a test in the bench (`test=request_rate`, in
-`test=wheel_rules`). The block is laid out anew from this RTL by the project's flow: `make eco` in a clean checkout
-with an empty build folder and a fourth ECO pass for setup on the result (run t21, `runs/t21_release.rst`). It is
-signed off: `signoff run signoff/psch.toml --release` on that build, from the project's checkout where the locked
-limits are found, ends with SIGNOFF PASS, 29 checks passed with the lock and the record.
+`test=wheel_rules`). The block is laid out anew from this RTL and signed off by `make signoff` in a clean checkout
+with an empty build folder (run t22, `runs/t22_release.rst`): every stage to GDS, the timing ECO with its four
+passes, the sign-off command on both workloads and the project's scripts, with no step run by hand. The sign-off
+command ends with SIGNOFF PASS, 29 checks passed with the lock and the record, and so does `signoff run
+signoff/psch.toml --release` on that build from a second clone of the same commit.
 
 Earlier releases: release 1.3 is commit 6797aa0 (`runs/t20_release.rst`), release 1.2 commit 7c31484, release 1.1
 with the counters as an ECO on its routed database, which was not signed off (`runs/t19_release.rst`); release 1.1
 is commit e7a0785 (`runs/t15_release.rst`) and release 1.0 commit 1ee185a (`runs/t12_release.rst`). The figures
-below come from run t21 unless a row names another.
+below come from run t22 unless a row names another.
 
 | target | required | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS from a clean checkout, with the lock and the record | SIGNOFF PASS with `--release`: 29 passed, the lock and the record included; not applicable: frozen, antenna, rebuilt, levels, faults | `runs/t21_release.rst` |
+| sign-off | SIGNOFF PASS from a clean checkout, with the lock and the record | `make signoff` from a clean checkout ends with status 0: SIGNOFF PASS, 29 passed with the lock and the record, and every project script passes; `--release` on its build: SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults | `runs/t22_release.rst` |
 | request rate | at most 18 cycles a request on a backlogged wheel, one pop for each list operation; fails on release 1.3 | one request every 8.02 to 8.24 cycles for queued flows and every 15.96 to 16.04 for idle flows, under one grant lost per list operation (`test=request_rate`, seeds 1 to 12); release 1.3's RTL fails at 29.70 cycles | `runs/t21_release.rst` |
 | five faults of release 1.2 | each case passes | `test=wheel_rules` (re-popped flow, drain before a slot change, request cost) and `test=reset_rules` (ready at reset, access across `rst_n`) pass on RTL and both netlists | `runs/t21_release.rst` |
-| core clock | 800 MHz at SS, 0.63 V, 100 C | setup +3.0 ps at SS in `func`, `capture` and `bist` (`RTT_HIGH` into lane 3's write word); +272 ps at TT, +375 ps at FF | `runs/t21_release.rst` |
-| hold, all modes | met at SS, TT and FF; aim +10 ps for the NIC's top | +12.0 ps worst, at FF in every mode | `runs/t21_release.rst` |
-| hold buffers | at most 2,300 in the final database | 1,096 (payload 779, ports 123, scan shift 59, functional 135), and 665 port buffers as delay cells | `runs/t21_release.rst` |
-| size | about 50,000 placed instances | 48,392 placed (43,016 after synthesis), `LANES` = 4 | `runs/t21_release.rst` |
-| floorplan | 2:1 at 50% starting utilization; die at most 23,328 um2 | 216 x 108 um (23,328 um2), 52.2% routed | `runs/t21_release.rst` |
-| events per lane | at least 0.49 a cycle | 0.50 (2.0 a cycle over four lanes) | bench `test=workload`, run t21 |
-| grants | at least 0.49 a cycle | 0.4956 | bench `test=workload`, run t21 |
-| pop to reinsertion | at most 12 cycles without bank contention | the RTL assertions (a reinsertion starts at most 8 cycles after its pop unless a buffer-room stall came within 15 cycles) held in every bench run on the RTL | run t21 |
-| scan | 16 chains within 5%, flushed bit for bit | 347 to 348 flops, 0.3%; `make scan-sim` passes on the final database with eight patterns, and every one of the 5,558 chain flops was compared under at least one of them | `runs/t21_release.rst` |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | `runs/t21_release.rst` |
-| coverage | 90% of lines and branches | 99.33% and 99.39% | `runs/t21_release.rst` |
-| SLVT share | at most 32% of cells | 11.7% of 48,378 cells on the final database (`make vt-share`) | `runs/t21_release.rst` |
-| group trees | under 30 ps apart at SS | 18.7 ps on the final database, sign-off's parasitics (`make group-skew`) | `runs/t21_release.rst` |
-| clock slew | at most 60 ps at TT | 48.3 ps (at `u_crossing.payload_out[15]`) | `runs/t21_release.rst` |
-| port registers | within 62.5 ps of their clock's mean | 29.7 ps worst (`clk` at SS) | `runs/t21_release.rst` |
-| routing | no overflow before detailed routing | 0 on every layer at global route; 0 router violations, 0 opens and 0 shorts in the final database; 0 DRC in the deck's 49 windows | `runs/t21_release.rst` |
-| power, functional workload | reported, SRAMs at no less than the specification's figures | 34.53 mW (34.81 mW in release 1.3); `make macro-power` passes with 0.14 mW added to each 256x64 macro | `runs/t21_release.rst` |
-| power, shift workload | reported | 6.43 mW over 10 us of shift (`signoff/psch_shift.toml`) | `runs/t21_release.rst` |
-| static IR drop | within 3% per rail at 1.25 times power (2.4% at power) | 1.73% functional, 0.22% shift | `runs/t21_release.rst` |
-| hand-off views | read back as the integrator reads them | Liberty within 3.7 ps of the netlist with its SPEF at SS and 3.1 ps at FF; LEF pins, obstructions and straps as planned (`make handoff-check`) | `runs/t21_release.rst` |
+| core clock | 800 MHz at SS, 0.63 V, 100 C | setup +3.0 ps at SS in `func`, `capture` and `bist` (`RTT_HIGH` into lane 3's write word); +272 ps at TT, +375 ps at FF | `runs/t22_release.rst` |
+| hold, all modes | met at SS, TT and FF; aim +10 ps for the NIC's top | +12.0 ps worst, at FF in every mode | `runs/t22_release.rst` |
+| hold buffers | at most 2,300 in the final database | 1,096 (payload 779, ports 123, scan shift 59, functional 135), and 665 port buffers as delay cells | `runs/t22_release.rst` |
+| size | about 50,000 placed instances | 48,392 placed (43,016 after synthesis), `LANES` = 4 | `runs/t22_release.rst` |
+| floorplan | 2:1 at 50% starting utilization; die at most 23,328 um2 | 216 x 108 um (23,328 um2), 52.2% routed | `runs/t22_release.rst` |
+| events per lane | at least 0.49 a cycle | 0.50 (2.0 a cycle over four lanes) | bench `test=workload`, run t22 |
+| grants | at least 0.49 a cycle | 0.4956 | bench `test=workload`, run t22 |
+| pop to reinsertion | at most 12 cycles without bank contention | the RTL assertions (a reinsertion starts at most 8 cycles after its pop unless a buffer-room stall came within 15 cycles) held in every bench run on the RTL | run t22 |
+| scan | 16 chains within 5%, flushed bit for bit | 347 to 348 flops, 0.3%; `make scan-sim` passes on the final database with eight patterns, and every one of the 5,558 chain flops was compared under at least one of them | `runs/t22_release.rst` |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | `runs/t22_release.rst` |
+| coverage | 90% of lines and branches | 99.33% and 99.39% | `runs/t22_release.rst` |
+| SLVT share | at most 32% of cells | 11.7% of 48,378 cells on the final database (`make vt-share`) | `runs/t22_release.rst` |
+| group trees | under 30 ps apart at SS | 18.7 ps on the final database, sign-off's parasitics (`make group-skew`) | `runs/t22_release.rst` |
+| clock slew | at most 60 ps at TT | 48.3 ps (at `u_crossing.payload_out[15]`) | `runs/t22_release.rst` |
+| port registers | within 62.5 ps of their clock's mean | 29.7 ps worst (`clk` at SS) | `runs/t22_release.rst` |
+| routing | no overflow before detailed routing | 0 on every layer at global route; 0 router violations, 0 opens and 0 shorts in the final database; 0 DRC in the deck's 49 windows | `runs/t22_release.rst` |
+| power, functional workload | reported, SRAMs at no less than the specification's figures | 34.53 mW (34.81 mW in release 1.3); `make macro-power` passes with 0.14 mW added to each 256x64 macro | `runs/t22_release.rst` |
+| power, shift workload | reported | 6.43 mW over 10 us of shift (`signoff/psch_shift.toml`) | `runs/t22_release.rst` |
+| static IR drop | within 3% per rail at 1.25 times power (2.4% at power) | 1.73% functional, 0.22% shift | `runs/t22_release.rst` |
+| hand-off views | read back as the integrator reads them | Liberty within 3.7 ps of the netlist with its SPEF at SS and 3.1 ps at FF; LEF pins, obstructions and straps as planned (`make handoff-check`) | `runs/t22_release.rst` |
 
 ## Layout of the repository
 
@@ -106,10 +107,11 @@ their results only at the same count.
 
 ## Status
 
-Release 1.4, commit 64936cc, laid out from its RTL by run t21 from a clean checkout and signed off at the
-release bars (`runs/t21_release.rst`). RTL freeze for release 1.4: commit 532e5da, the last that changed `rtl/`.
-The fourth ECO pass ran by hand on run t21's build with the commands of `make eco-steps`; `make eco` was not run
-again from the start with that pass in place.
+Release 1.4, commit 64936cc, is signed off by run t22: `make signoff` in a clean checkout of commit b972e7d, which
+differs from 64936cc only in the README and two documents, with an empty build folder. It laid the block out from
+its RTL to GDS with the four ECO passes, gave SIGNOFF PASS, and passed the project's scripts; the release run on its
+build passed at the release bars (`runs/t22_release.rst`). RTL freeze for release 1.4: commit 532e5da, the last
+that changed `rtl/`.
 No release changed a constraint, budget or limit.
 
 Closed: the RTL with its testbench, mutants, coverage and four-state reset simulation; the constraints of all four
@@ -126,11 +128,11 @@ ECO's configurations, which run at commit 5856bdc. Weaknesses, listed rather tha
 
 - Setup at SS closes with 3.0 ps, the least of any release, on the lanes' `write_word` paths. This placement
   started the clock-tree stage at -115 ps (run t20: -75 ps), and the fourth ECO pass lost about 13 ps of its
-  repaired margin in the route of the nets that it changed (`runs/t21_release.rst`).
-- The fourth ECO pass ran by hand on run t21's build with the commands of `make eco-steps`. Its key includes
-  `flow/eco.tcl`, so `make eco` in that build, or from a clean checkout, runs the whole ECO again; that rerun was not
-  made. The clock slew at TT rose from 23.9 to 48.3 ps at one payload crossing register, within the 60 ps limit, and
-  its cause was not looked into.
+  repaired margin in the route of the nets that it changed (`runs/t22_release.rst`).
+- The clock slew at TT is 48.3 ps at `u_crossing.payload_out[15]`, within the 60 ps limit (23.9 ps in release
+  1.3). The tree builder hangs that register, at the die's east edge, on a leaf buffer 45 um west and 14 um north
+  of it whose other sinks are eleven `u_wheel` hold registers beside the buffer (`runs/t22_release.rst`). The flow
+  does not steer the tree builder's clustering, and this leaf was not mended.
 - Requests cost the same pop for each list operation as in release 1.3 but are taken about twice as fast, so a
   host that offers a request in every cycle to a backlogged block takes more of its grant rate: 0.37 grants a cycle
   remain with requests for queued flows, against 0.49 without requests and 0.44 in release 1.3 (`test=request_rate`,
