@@ -87,7 +87,7 @@ is the project's sign-off. Python packages are listed in `requirements.txt`.
 | `make hold-buffers` | the hold buffers of the final database by what they serve, and the modes and corners that need them |
 | `make hold-causes` | each hold-buffer chain's worst hold path at FF taken apart: hold time, clock skew, common-path credit, the path's own delay |
 | `make handoff` | GDS, LEF, late and early Liberty at SS, TT and FF, netlists, SPEF and SDC of the final layout under `build/handoff/` |
-| `make handoff-check` | the Liberty models read back against the netlist with its SPEF at SS and FF, and the LEF held to the pin plan, the pin spacing rules and the power feed points |
+| `make handoff-check` | the Liberty models read back against the netlist with its SPEF at SS and FF, and the LEF held to the pin plan, the pin spacing rules and the power feed points; then the port margins for the top and the early clock-to-output (`build/handoffcheck/margins.txt`) |
 | `make four-state` | Icarus four-state simulation: no control output unknown after reset |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make vt-share` | SLVT share of the placed cells, at most 32% |
