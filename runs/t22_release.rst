@@ -137,7 +137,7 @@ Project scripts
 ::
 
     scansim: 5558 scan flops in 16 chains of 347 to 348, 8 flops outside them
-    SCANSIM PASS    (each of the 8 seeds, 88 to 102 s a seed)
+    SCANSIM PASS    (each of the 8 seeds, 81 to 102 s a seed)
     scansim: 0 flops compared under none of the 8 seeds
     FOURSTATE PASS
     SLVT share 11.7% of 48378 cells (limit 32%)
@@ -188,7 +188,9 @@ CI
 
 A dry run of ``.ci/run`` on a clean clone of commit 1d0864c with an empty ``HOME`` passed all 7 checks in 20 min
 33 s (model 10 s, four-state 2 s, bench with mutants and coverage 253 s, place 683 s, early 276 s, floorplan 4 s,
-SLVT share 2 s), beside the flow's placement and clock-tree stages.
+SLVT share 2 s), beside the flow's placement and clock-tree stages. A second one, on commit fb15e0d with this run's
+documents, passed all 7 in 19 min 51 s (model 11 s, four-state 2 s, bench 232 s, place 684 s, early 254 s,
+floorplan 5 s, SLVT share 1 s).
 
 Not done
 --------
