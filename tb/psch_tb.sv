@@ -2129,6 +2129,143 @@ module psch_tb;
     check_counters();
   endtask
 
+  // RECIPROCAL TABLE
+  // One flow walks its rate through the 256 entries of the reciprocal table (Interface, Grant size and gap). With
+  // MAX_RATE 16,383 and AI_STEP 32, a rate sample of 0 adds 32 to rc, which at p = 13 is the next entry. Each entry
+  // takes two grants: the fewest bytes whose gap would change if the entry were one lower, and the fewest whose gap
+  // would change if it were one higher. A gap never falls as its entry grows, so these sizes also show any larger
+  // change of the entry. Each grant is held on the port while NOW is read. now holds while a grant waits, so NOW is
+  // the slot that the grant was popped from, and the flow goes idle at that slot plus the gap. The request for its
+  // next grant, sent while the grant is held, inserts it there, so NOW moves by exactly each grant's gap. k = 1
+  // keeps the slots short. Entry 0 one lower changes a gap only from 32,768 bytes, above the cap at k = 1, so the
+  // sizes that no grant under the cap can show at k = 1 are run at k = 2 first.
+  localparam int unsigned TABLE_FLOW = 700;
+  localparam int unsigned TABLE_RATE = 8208;
+  localparam int unsigned TABLE_STEP = 32;
+
+  // Cycles that a grant is held from its appearance on the port. Its pop came at least one cycle before, its idle
+  // write comes at most 12 cycles after the pop and the next request at most 18 cycles after that (Interface,
+  // Latency and Request rate), so the flow is inserted before the release, and now moves only after it.
+  localparam longint TABLE_HOLD = 30;
+
+  int unsigned table_grants;
+
+  function automatic longint table_bytes(int unsigned rc, int unsigned k, int delta);
+    for (longint bytes = 1; bytes <= grant_cap(rc, k); bytes++)
+      if (gap_slots_moved(bytes, rc, k, delta) != gap_slots(bytes, rc, k)) return bytes;
+    return 0;
+  endfunction
+
+  // Grants of sizes[i] at entries[i], then one closing byte whose own gap is not judged. NOW is read at the first
+  // grant of each entry, so it must move by the sum of that entry's gaps, and both gaps move the same way if the
+  // entry is wrong. The rate step is shown by EVENT_COUNT while the entry's last grant is held.
+  task automatic table_walk(input int unsigned k, input int unsigned entries[$], input longint sizes[$]);
+    logic [31:0] data;
+    logic [31:0] events;
+    longint previous_now;
+    int unsigned gaps;
+    int unsigned entry;
+    int first;
+    longint shown;
+    longint start;
+    reset_both(8, 4);
+    payload_on = 1'b1;
+    grant_mode = 0;
+    grant_level = 1'b0;
+    wait_ready();
+    configure(k, BYTES_MAX, 40);
+    reg_write_value(REG_MAX_RATE, 16383);
+    reg_write_value(REG_AI_STEP, TABLE_STEP);
+    entries.push_back(entries[entries.size() - 1] + 1);
+    sizes.push_back(1);
+    entry = entries[0];
+    window_write_rate(TABLE_FLOW, rate_word(TABLE_RATE + TABLE_STEP * entry, TABLE_RATE + TABLE_STEP * entry, 0, 0));
+    reg_read(REG_EVENT_COUNT, events);
+    send_txr({22'(sizes[0]), 10'(TABLE_FLOW)});
+    first = 0;
+    gaps = 0;
+
+    for (int i = 0; i < sizes.size(); i++) begin
+      start = cycle;
+      @(negedge clk);
+      while (!grant_valid) begin
+        @(negedge clk);
+        if (cycle - start > 4000) fail($sformatf("reciprocal table: grant %0d of flow %0d missing", i, TABLE_FLOW));
+      end
+      shown = cycle;
+      if (grant_data !== {22'(sizes[i]), 10'(TABLE_FLOW)})
+        fail($sformatf("reciprocal table: grant %h, expected %0d bytes of flow %0d", grant_data, sizes[i],
+                       TABLE_FLOW));
+
+      // The next request, and the rate steps to its entry
+      if (i + 1 < sizes.size()) begin
+        send_txr({22'(sizes[i + 1]), 10'(TABLE_FLOW)});
+        if (entries[i + 1] != entry && i + 1 < sizes.size() - 1)
+          for (int e = entry; e < entries[i + 1]; e++) send_rtt({14'h0, 24'd0, 10'(TABLE_FLOW)});
+      end
+
+      if (i == 0 || entries[i] != entries[i - 1]) begin
+        reg_read(REG_NOW, data);
+        if (i > 0 && ((longint'(data) - previous_now) & SLOT_MASK) != gaps)
+          fail($sformatf("reciprocal table entry %0d at k = %0d, rc %0d: NOW moved from %0d to %0d over grants of %0d to %0d bytes, expected the sum of their gaps, %0d",
+                         entries[i - 1], k, TABLE_RATE + TABLE_STEP * entries[i - 1], previous_now, data,
+                         sizes[first], sizes[i - 1], gaps));
+        previous_now = data;
+        first = i;
+        gaps = 0;
+      end
+      gaps += gap_slots(sizes[i], TABLE_RATE + TABLE_STEP * entries[i], k);
+
+      // EVENT_COUNT shows that the rate steps were applied before the next pop reads the rate
+      if (i + 2 < sizes.size() && entries[i + 1] != entry) begin
+        events += entries[i + 1] - entry;
+        start = cycle;
+        forever begin
+          reg_read(REG_EVENT_COUNT, data);
+          if (data == events) break;
+          if (cycle - start > 2000)
+            fail($sformatf("reciprocal table: EVENT_COUNT %0d, expected %0d after the rate steps", data, events));
+        end
+      end
+      if (i + 1 < sizes.size()) entry = entries[i + 1];
+
+      while (cycle < shown + TABLE_HOLD) @(posedge clk);
+      grant_pulse();
+      table_grants++;
+    end
+    grant_mode = 2;
+  endtask
+
+  task automatic run_gap_table();
+    int unsigned entries[2][$];
+    longint sizes[2][$];
+    longint bytes;
+    int unsigned rc;
+    for (int unsigned entry = 0; entry < 256; entry++) begin
+      rc = TABLE_RATE + TABLE_STEP * entry;
+      for (int delta = -1; delta <= 1; delta += 2) begin
+        bytes = table_bytes(rc, 1, delta);
+        if (bytes > 0) begin
+          entries[1].push_back(entry);
+          sizes[1].push_back(bytes);
+        end else begin
+          bytes = table_bytes(rc, 2, delta);
+          if (bytes == 0)
+            fail($sformatf("reciprocal table entry %0d one %s changes no gap at k = 1 or 2", entry,
+                           delta < 0 ? "lower" : "higher"));
+          entries[0].push_back(entry);
+          sizes[0].push_back(bytes);
+        end
+      end
+    end
+    table_grants = 0;
+    if (entries[0].size() > 0) table_walk(2, entries[0], sizes[0]);
+    table_walk(1, entries[1], sizes[1]);
+    $display("gap_table: %0d sizes at k = 1 and %0d at k = 2, %0d grants", sizes[1].size(), sizes[0].size(),
+             table_grants);
+    if (sizes[0].size() + sizes[1].size() != 512) fail("reciprocal table: not every entry was shown both ways");
+  endtask
+
   // MEMORY BIST
   // March C- on 256 words: ten operations a word, one a cycle
   localparam longint MARCH_CYCLES = 2560;
@@ -2267,6 +2404,10 @@ module psch_tb;
   endtask
 
   // WORKLOAD
+  // The specification's limit for the grant rate: the wheel pops one flow every two cycles while its current slot
+  // holds flows (Specification, Throughput)
+  localparam real GRANT_RATE_MIN = 0.49;
+
   task automatic run_workload();
     longint start;
     longint accepted;
@@ -2309,6 +2450,9 @@ module psch_tb;
     wait_cycles(4096);
     rate = real'(grants_total - grants) / real'(cycle - start);
     $display("FIGURE grant_rate %0.4f", rate);
+    if (rate < GRANT_RATE_MIN)
+      fail($sformatf("backlogged wheel grants %0.4f a cycle, below %0.2f: %0d grants in %0d cycles", rate,
+                     GRANT_RATE_MIN, grants_total - grants, cycle - start));
 
     // Sustained full load for power
     choose_hot_flows(512);
@@ -3778,7 +3922,11 @@ module psch_tb;
       "directed": run_directed();
       "random": run_random();
       "resets": run_resets();
-      "registers": run_registers();
+      "registers": begin
+        run_registers();
+        run_gap_table();
+      end
+      "gap_table": run_gap_table();
       "mbist": run_mbist();
       "workload": run_workload();
       "shift": run_shift();

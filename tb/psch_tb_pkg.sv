@@ -207,7 +207,8 @@ package psch_tb_pkg;
     return (longint'(511) * rc * (longint'(1) << k)) >> 8;
   endfunction
 
-  function automatic int unsigned gap_slots(longint bytes, int unsigned rc, int unsigned k);
+  // The gap with the reciprocal table's entry moved by delta, which the table test uses to choose its grant sizes
+  function automatic int unsigned gap_slots_moved(longint bytes, int unsigned rc, int unsigned k, int delta);
     int unsigned p;
     int unsigned n;
     int unsigned index;
@@ -220,11 +221,16 @@ package psch_tb_pkg;
     n = rc << (13 - p);
     index = (n >> 5) & 255;
     reciprocal = ((longint'(1) << 23) + 256 + index - 1) / (256 + index);
+    reciprocal = reciprocal + longint'(delta);
     product = bytes * reciprocal;
     shift = 7 + k + p;
     gap = (product + (longint'(1) << shift) - 1) >> shift;
     if (gap > 511) gap = 511;
     return int'(gap);
+  endfunction
+
+  function automatic int unsigned gap_slots(longint bytes, int unsigned rc, int unsigned k);
+    return gap_slots_moved(bytes, rc, k, 0);
   endfunction
 
 endpackage
