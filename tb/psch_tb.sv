@@ -2134,11 +2134,11 @@ module psch_tb;
   // MAX_RATE 16,383 and AI_STEP 32, a rate sample of 0 adds 32 to rc, which at p = 13 is the next entry. Each entry
   // takes two grants: the fewest bytes whose gap would change if the entry were one lower, and the fewest whose gap
   // would change if it were one higher. A gap never falls as its entry grows, so these sizes also show any larger
-  // change of the entry. Each grant is held on the port while NOW is read. now holds while a grant waits, so NOW is
-  // the slot that the grant was popped from, and the flow goes idle at that slot plus the gap. The request for its
-  // next grant, sent while the grant is held, inserts it there, so NOW moves by exactly each grant's gap. k = 1
-  // keeps the slots short. Entry 0 one lower changes a gap only from 32,768 bytes, above the cap at k = 1, so the
-  // sizes that no grant under the cap can show at k = 1 are run at k = 2 first.
+  // change of the entry. Each grant is held on the port, and now holds while a grant waits, so NOW is the slot that
+  // the grant was popped from, and the flow goes idle at that slot plus the gap. The request for its next grant,
+  // sent while the grant is held, inserts it there, so NOW moves by exactly each grant's gap. k = 1 keeps the slots
+  // short. Entry 0 one lower changes a gap only from 32,768 bytes, above the cap at k = 1, so the sizes that no
+  // grant under the cap can show at k = 1 are run at k = 2 first.
   localparam int unsigned TABLE_FLOW = 700;
   localparam int unsigned TABLE_RATE = 8208;
   localparam int unsigned TABLE_STEP = 32;

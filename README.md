@@ -114,6 +114,14 @@ build passed at the release bars (`runs/t22_release.rst`). RTL freeze for releas
 that changed `rtl/`.
 No release changed a constraint, budget or limit.
 
+After release 1.4 the bench gained two checks, with no change to the RTL (commit 27b6e9a). `gap_table`, at the end
+of `test=registers`, walks one flow through all 256 entries of the reciprocal table with the grant sizes that would
+show each entry one lower and one higher, and reads `NOW` to judge every gap exactly. `test=workload` now fails below
+0.49 grants a cycle, the specification's limit, which it had only printed. A reciprocal entry one lower and a
+request skip taken with no request waiting had each passed all twelve runs; each now fails one
+(`doc/verification.rst`, Coverage and mutants). The bench's runs take 41 s together, against 40 s that the sign-off
+command advises.
+
 Closed: the RTL with its testbench, mutants, coverage and four-state reset simulation; the constraints of all four
 modes; the floorplan within the locked outline, the scan chains and the SLVT share; setup and hold in every mode at
 SS, TT and FF, with hold at +10 ps or more for the NIC's top; the clock trees, clock slew and port-register skew;
@@ -147,8 +155,8 @@ ECO's configurations, which run at commit 5856bdc. Weaknesses, listed rather tha
   gate acts, so a port can be ready at the edge of its reset there. No functional traffic runs in capture.
 - Mutants: the default draw leaves `request_tail_known` (a read of `stage_kind[0]`, outside the array, whose effect
   is timing within the stated request cost) and the BIST `element` case match (equivalent at the ports). The
-  `--seed 2` draw leaves two that have no effect at the ports and one that moves a slot change by one cycle, which
-  the interface does not fix (`doc/verification.rst`, Mutants).
+  `--seed 2` draw leaves three that have no effect at the ports and one that moves a slot change by one cycle, which
+  the interface does not fix (`doc/verification.rst`, Coverage and mutants).
 - The payload inputs carry 676 hold buffers in 544 chains, one chain an input beside its port buffer, which is a
   delay cell. Their need is the 0 ps minimum outside delay against a register clocked from a tree with no common
   path to the port: 16.5 ps of the clock skew are the 5% derates, which no placement of the register removes
