@@ -245,3 +245,14 @@ from the flow's own report (ideal clocks before the tree), or from ``signoff run
      - 0 (router); 0 in the deck's 49 windows
      - 11,345
      - ``t22_release.rst``
+   * - t23
+     - 27b6e9a (release 1.4's RTL with the bench's reciprocal table walk and grant rate limit)
+     - ``make signoff`` from a clean checkout, stopped in the timing ECO's fourth pass before sign-off; gate-level
+       simulation of the synthesised netlist with the new bench
+     - -5.0 before the fourth pass, as in run t22
+     -
+     - +12.0 ps at the ECO's third pass
+     - 0 on every layer
+     -
+     -
+     - ``t23_bench.rst``

@@ -120,7 +120,8 @@ show each entry one lower and one higher, and reads `NOW` to judge every gap exa
 0.49 grants a cycle, the specification's limit, which it had only printed. A reciprocal entry one lower and a
 request skip taken with no request waiting had each passed all twelve runs; each now fails one
 (`doc/verification.rst`, Coverage and mutants). The bench's runs take 41 s together, against 40 s that the sign-off
-command advises.
+command advises. The new bench passes the gate-level simulation of the synthesised netlist; that of the final
+netlist was not run with it, since run t23 was stopped in the timing ECO (`runs/t23_bench.rst`).
 
 Closed: the RTL with its testbench, mutants, coverage and four-state reset simulation; the constraints of all four
 modes; the floorplan within the locked outline, the scan chains and the SLVT share; setup and hold in every mode at
